@@ -10,14 +10,15 @@ module reset_sync (
   logic stage2;
   logic stage3;
 
-  // The stages have no reset pin, so the reset port reaches only stage1's D and the
-  // output moves on a clock edge in both directions. The clock must run during reset.
+  // The stages have no reset pin, so the output moves on a clock edge in both directions
+  // and the clock must run during reset. In test mode the port bypasses the first two
+  // stages only, so that the reset tree always starts at a flop.
   always_ff @(posedge clk) begin
     stage1 <= rst_n_in;
     stage2 <= stage1;
-    stage3 <= stage2;
+    stage3 <= test_mode ? rst_n_in : stage2;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage3;
+  assign rst_n_out = stage3;
 
 endmodule
