@@ -182,9 +182,9 @@ class Case:
     def sync(self, quiet=16):
         self.add(Step(OP_SYNC, a=quiet))
 
-    def core_reset(self, cycles=8):
+    def core_reset(self, cycles=8, test_mode=False):
         self.add(Step(OP_CTRL_WAIT))
-        self.add(Step(OP_CORE_RESET, a=cycles))
+        self.add(Step(OP_CORE_RESET, a=cycles, b=int(test_mode)))
 
     def ctrl_reset(self, cycles=6, probe=True):
         self.add(Step(OP_CTRL_RESET, a=cycles, b=int(probe)))

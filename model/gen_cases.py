@@ -175,6 +175,16 @@ def build_resets(case):
         case.set_deadline(step, len(case.steps))
     case.tap_wait()
     case.check_counters()
+
+    # core reset with test_mode high, where the port bypasses the synchronizer
+    held = case.datagram()
+    case.send_all(held, [(64, 64, 1), (128, 64, 1)])
+    case.core_reset(cycles=6, test_mode=True)
+    fresh = case.datagram()
+    fresh_indices = case.send_all(fresh, layout([64, 64, 24]))
+    case.sync()
+    case.verdict(fresh_indices[0], 1, 0x45)
+    case.check_counters()
     case.end()
 
 
@@ -319,6 +329,13 @@ def build_verdicts(case):
     case.sync()
     case.verdict(lonely_first, 0, 0)
     case.check_counters()
+
+    # both ways of a set abandoned without a first fragment, so the walker evicts way 1 too
+    lost = case.datagram(avoid={case.set_of(d) for d in case.datagrams})
+    partner = case.datagram(set_index=case.set_of(lost))
+    for datagram in (lost, partner):
+        case.send_all(datagram, [(64, 64, 1), (128, 64, 1)])
+    case.sync()
 
     # a request outstanding past the age limit keeps its context, so the late verdict applies
     case.axi_write(vm.REG_AGE_CTRL, 0x0003)
@@ -649,6 +666,11 @@ def build_secret(case):
     case.axi_read(vm.REG_AGE_CTRL)
     for address in (vm.REG_HASH_SECRET0 + 20, vm.REG_HASH_SECRET0 + 24, vm.REG_HOLD_RESERVE):
         case.axi_read(address)
+    for address, data in ((vm.REG_AGE_CTRL, 0x0E14), (vm.REG_HOLD_RESERVE, 0x0155)):
+        case.axi_write(address, data, strobe=0b0001)
+        case.axi_read(address)
+        case.axi_write(address, data ^ 0x01FF, strobe=0b0010)
+        case.axi_read(address)
     case.ctrl_reset(probe=False)
     case.ctrl_wait()
     for address in (vm.REG_AGE_CTRL, vm.REG_HOLD_RESERVE, vm.REG_HASH_SECRET0 + 20):
@@ -832,6 +854,21 @@ def build_coverage_rules(case):
     case.sync()
     case.verdict(reopen, 1, 0xD7)
     case.send(deny, 64, 64, 0)
+
+    # duplicates take the received count past 4095 units, where it saturates, so a short last
+    # fragment still completes the datagram and the key then opens a new context
+    many = case.datagram()
+    many_first = case.send(many, 0, 256, 1)
+    case.sync()
+    case.verdict(many_first, 1, 0xDA)
+    for _ in range(127):
+        case.send(many, 256, 256, 1)
+    case.send(many, 512, 8, 0)
+    case.sync()
+    many_again = case.send(many, 0, 64, 1)
+    case.sync()
+    case.verdict(many_again, 1, 0xDB)
+    case.send(many, 64, 8, 0)
     case.check_counters()
 
     # large datagrams in way 0, then in way 1 of sets whose way 0 is taken

@@ -9,6 +9,7 @@ limit, and 2 when the input can't be read or holds no standard cell.
 """
 
 import collections
+import os
 import re
 import sys
 
@@ -36,6 +37,9 @@ def masters_from_database(path):
 
 
 def main(path):
+    if not os.path.isfile(path):
+        print(f"SLVT FAIL cannot read {path}: no such file")
+        return 2
     read = masters_from_database if path.endswith(".odb") else masters_from_netlist
     flavours = collections.Counter()
     try:

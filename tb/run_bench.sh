@@ -57,6 +57,7 @@ backpressure stability
 resets ready_in_reset
 resets axi_data
 resets axi_in_reset
+resets test_mode
 bist_traffic closed
 bist_all tdo
 bist_all none +stuck_macro=u_bitmap_1

@@ -497,12 +497,16 @@ module vru_tb;
   endtask
 
   // core reset window: nothing is accepted and nothing is valid from five cycles after the
-  // port falls until frag_ready rises after the sweep
+  // port falls until frag_ready rises after the sweep. With test_mode high the port bypasses
+  // the synchronizer, so the window opens two cycles sooner and frag_ready rises at least two
+  // cycles sooner than after the last reset without it.
   bit     core_reset_active = 1'b1;
   bit     core_reset_released = 1'b0;
   bit     core_reset_acted = 1'b0;
+  bit     core_reset_bypass = 1'b0;
   longint core_reset_fall = 0;
   longint core_reset_release = 0;
+  longint sweep_cycles = -1;
   bit     fragments_closed = 1'b0;
   longint fragments_closed_from = 0;
   int     sweeps_done = 0;
@@ -510,7 +514,7 @@ module vru_tb;
   bit core_started = 1'b0;
 
   task automatic check_reset_window();
-    if (core_reset_active && cycle >= core_reset_fall + 5) begin
+    if (core_reset_active && cycle >= core_reset_fall + (core_reset_bypass ? 3 : 5)) begin
       if (!core_reset_acted) begin
         core_reset_acted = 1'b1;
         core_started = 1'b1;
@@ -525,6 +529,15 @@ module vru_tb;
         if (cycle < core_reset_release + 509)
           fail($sformatf("frag_ready rose %0d cycles after core reset release, before the 512-cycle sweep",
                          cycle - core_reset_release));
+        if (debug)
+          $display("frag_ready rises %0d cycles after core reset release", cycle - core_reset_release);
+        if (!core_reset_bypass)
+          sweep_cycles = cycle - core_reset_release;
+        else if (sweep_cycles < 0)
+          fail("core reset with test_mode high before any reset without it");
+        else if (cycle - core_reset_release > sweep_cycles - 2)
+          fail($sformatf("frag_ready rose %0d cycles after a core reset with test_mode high, %0d without it",
+                         cycle - core_reset_release, sweep_cycles));
         core_reset_active = 1'b0;
         sweeps_done++;
       end else begin
@@ -1104,6 +1117,18 @@ module vru_tb;
     tap_check_bypass_loaded();
   endtask
 
+  // Capture straight to Exit1 and Update, with no Shift state between
+  task automatic tap_capture_only(input bit instruction);
+    logic bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [63:0] captured;
     tap_scan(1'b1, 4, 64'(code), captured);
@@ -1162,7 +1187,12 @@ module vru_tb;
     tap_instruction(4'b1000);
     tap_expect("MBIST_CTRL reset value", 11, 64'h3FF, 64'h155);
     tap_expect("MBIST_CTRL after write", 11, 64'h155, 64'h3FF);
-    tap_expect("MBIST_CTRL after write", 11, 64'h3FF, 64'h3FF);
+    tap_expect("MBIST_CTRL after write", 11, 64'h3FF, 64'h2AA);
+    tap_capture_only(1'b0);
+    tap_expect("MBIST_CTRL after an update without shift", 11, 64'h2AA, 64'h3FF);
+    tap_instruction(4'b0001);
+    tap_capture_only(1'b1);
+    tap_check_bypass_loaded();
     tap_instruction(4'b1001);
     tap_expect("MBIST_STAT before any run", 12, 64'h0, 64'hFFF);
     tap_expect("MBIST_STAT after a shift", 12, 64'h0, 64'h0);
@@ -1462,11 +1492,18 @@ module vru_tb;
     verdicts_pushed++;
   endtask
 
-  task automatic core_reset_pulse(input int cycles, input int step);
+  task automatic core_reset_pulse(input int cycles, input bit bypass, input int step);
     wait_fragments(step);
     @(core_after);
     core_rst_n <= #DRIVE 1'b0;
+`ifdef BENCH_FAULT
+    if (fault_name != "test_mode")
+`endif
+    test_mode <= #DRIVE bypass;
+    core_reset_bypass = bypass;
     core_reset_fall = cycle;
+    if (debug)
+      $display("core reset falls at cycle %0d, test_mode %b", cycle, bypass);
     core_reset_released = 1'b0;
     core_reset_acted = 1'b0;
     core_reset_active = 1'b1;
@@ -1475,6 +1512,12 @@ module vru_tb;
     core_rst_n <= #DRIVE 1'b1;
     core_reset_release = cycle;
     core_reset_released = 1'b1;
+
+    // test_mode falls only once the synchronizer stages hold the released level too
+    if (bypass) begin
+      wait_core(4);
+      test_mode <= #DRIVE 1'b0;
+    end
   endtask
 
   task automatic run_steps();
@@ -1528,7 +1571,7 @@ module vru_tb;
         OP_SYNC:
           wait_quiet(step, int'(word[503:480]));
         OP_CORE_RESET: begin
-          core_reset_pulse(int'(word[503:480]), step);
+          core_reset_pulse(int'(word[503:480]), word[448], step);
           auto_list.delete();
         end
         OP_CTRL_RESET, OP_AXI_WRITE, OP_AXI_READ: begin
