@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 THREADS ?= 8
 
-.PHONY: all ci bench mutants model early clean
+.PHONY: all ci bench mutants model early signoff clean
 
 all: flow-ci
 
@@ -13,13 +13,13 @@ bench:
 	signoff run signoff/vru.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/vru.toml --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+	signoff run signoff/vru.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(THREADS)
 
 # constraints and taps on the placed database
 early:
 	signoff run signoff/vru.toml --early build/flow/results/asap7/vru/base/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)
 
-# the test command of CI: function checks with mutants, the flow through global placement with its
+# the test command of CI: function checks with coverage and mutants, the flow through global placement with its
 # checks, then the early sign-off run on the placed database
 ci:
 	$(MAKE) mutants
@@ -27,11 +27,59 @@ ci:
 	$(MAKE) early
 	@echo "ci: 3 passed, 0 failed"
 
+# the complete sign-off, outside CI: the flow to GDS, every check of signoff in every mode with the
+# minimum-fragment workload's power, power and drop again with BIST on all ten macros, and the
+# project's own checks. Every step runs; the target fails if any of them failed.
+signoff: finish
+	@status=0; \
+	signoff run signoff/vru.toml --out build/signoff/vru -j $(THREADS) || status=1; \
+	signoff run signoff/vru.toml --only power,ir -D workload=test=bist_all --out build/signoff/bist_power -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # Murphi models, outside CI
 model:
 	$(MAKE) -C model/murphi model
 
 include flow/flow.mk
+
+# own netlist simulations: scan shift through every chain, and no unknown control output after reset
+SIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS ?=
+
+.PHONY: scan-sim xcheck targets own-checks
+
+scan-sim:
+	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_CHAINS)
+
+xcheck:
+	scripts/xcheck.sh $(SIM_NETLIST)
+	scripts/xcheck.sh rtl
+
+# the specification's targets that signoff does not measure, on one database
+TARGETS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+TARGETS_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(TARGETS_ODB))),$(dir $(TARGETS_ODB))6_final.spef)
+TARGETS_OUT ?= build/targets
+
+targets:
+	mkdir -p $(TARGETS_OUT)
+	@status=0; \
+	openroad -no_init -exit -python scripts/utilization.py $(TARGETS_ODB) || status=1; \
+	openroad -no_init -exit -python scripts/slvt_share.py $(TARGETS_ODB) || status=1; \
+	openroad -no_init -exit -python scripts/scan_chains.py $(TARGETS_ODB) $(TARGETS_OUT)/scan_chains.txt || status=1; \
+	for corner in slow fast; do \
+	  VRU_ODB=$(TARGETS_ODB) VRU_SPEF=$(TARGETS_SPEF) VRU_CORNER=$$corner VRU_SDC_DIR=$(CURDIR)/sdc \
+	    openroad -no_init -exit scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# every own check of the final layout; each runs, and the target fails if any failed
+own-checks:
+	@status=0; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
