@@ -74,8 +74,8 @@ The tester must change ``scan_en`` and ``test_mode`` only between clock pulses, 
 the next edge of either core clock. The block's timing holds both as constants in every mode and does not check their
 transitions.
 
-With ``test_mode`` high the reset ports act directly, without their synchronizers, so the tester controls the resets
-in shift and capture. The block has 16 scan chains between ``scan_in`` and ``scan_out`` with lockup latches where a
+With ``test_mode`` high each reset port reaches its domain one clock edge later, through the last stage of its
+synchronizer only, so the tester controls the resets in shift and capture. The block has 16 scan chains between ``scan_in`` and ``scan_out`` with lockup latches where a
 chain crosses between the two clocks. The TAP has no boundary-scan register, and every unused instruction selects
 ``BYPASS``. A BIST run is started and read through the TAP (interface specification, section Memory BIST and the TAP),
 and a core reset is needed afterwards to reopen the inputs.

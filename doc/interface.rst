@@ -542,5 +542,6 @@ reset, and the memory contents are lost.
 Test
 ----
 
-``test_mode`` high selects the reset ports directly in place of the synchronized resets, and ``scan_en`` high shifts every
+``test_mode`` high takes each reset port into the last stage of its synchronizer, so the reset acts one clock edge after
+the port, and ``scan_en`` high shifts every
 scan chain. Both are 0 in functional use.

@@ -317,8 +317,8 @@ Resets
 Each clock domain has its own reset port (``core_rst_n``, ``ctrl_rst_n``, ``trst_n``). In the core and ctrl domains the
 port goes through ``reset_sync``, whose three flops take both assertion and release on a clock edge, and the logic behind
 it uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The synchronized reset changes only on a
-clock edge and is timed to every flop like any other data. With ``test_mode`` high the port drives the reset directly, so
-that the tester controls it. The TAP keeps the asynchronous ``trst_n`` that IEEE 1149.1 asks for and is not scanned.
+clock edge and is timed to every flop like any other data. With ``test_mode`` high the port bypasses the first two stages, so
+that the tester controls the reset one clock edge ahead, and the reset tree still starts at a flop. The TAP keeps the asynchronous ``trst_n`` that IEEE 1149.1 asks for and is not scanned.
 
 The effect of each reset at the ports is given in the interface specification, section Resets. Two internal points are
 worth knowing. The core-reset sweep reads and rewrites every context and advances its generation, which is what makes

@@ -67,3 +67,17 @@ export POST_PDN_TCL        = $(VRU_FLOW)/post_pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(VRU_FLOW)/scan_stitch.tcl
+
+# clock tree
+# The SDC is sourced again after the tree, so that port budgets follow it, before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(VRU_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(VRU_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# routing and final report
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PRE_FINAL_REPORT_TCL   = $(VRU_FLOW)/final_pre.tcl
+export SKIP_REPORT_METRICS    = 1

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(if $(VRU_RTL_FILES),VRU_RTL_FILES="$(VRU_RTL_FILES)")
 
-.PHONY: synth floorplan place flow-ci flow-checks ir-early flow-clean
+.PHONY: synth floorplan place cts grt route finish flow-ci flow-checks ir-early flow-clean
 
 synth:
 	$(ORFS) synth
@@ -27,6 +27,20 @@ floorplan:
 # ORFS placement ends with repair_design and detailed placement
 place:
 	$(ORFS) place
+
+# The clock tree's POST_CTS_TCL sources the SDC again and repairs timing
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# fill, final report, GDS
+finish:
+	$(ORFS) finish
 
 # through global placement, then the floorplan, scan and constraint checks
 flow-ci:

@@ -2,9 +2,18 @@ include = "signoff/vru.limits.toml"
 design = "design.json"
 patience = 4
 
+# ctrl_clk is core_clk divided by two in the DPU clock generator, so the two are timed together
+related_clocks = [["core_clk", "ctrl_clk"]]
+
+# stage: the database that the logic and layout checks read (-D stage=4_cts while routing runs);
+# workload: the bench run whose activity gives power (test=workload or test=bist_all)
+[vars]
+stage = "6_final"
+workload = "test=workload"
+
 [files]
 synth = "build/flow/results/asap7/vru/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vru/base/6_final.odb"
+odb = "build/flow/results/asap7/vru/base/$stage.odb"
 gds = "build/flow/results/asap7/vru/base/6_final.gds"
 
 # modes
@@ -54,6 +63,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis; the ports stand in the RTL with scan_out tied low"
 
+# structure
+# DLLx1 lockup latches where a chain changes clock, added by the scan stitcher
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) where a chain passes between core_clk and ctrl_clk"
+
+# spare bits of the port words are driven 0, and AXI responses are OKAY or SLVERR only
+[[allow]]
+what = "constant_output"
+names = ["acl_req_data[356]", "acl_req_data[357]", "acl_req_data[358]", "acl_req_data[359]", "acl_req_data[360]", "acl_req_data[361]", "acl_req_data[362]", "acl_req_data[363]", "acl_req_data[364]", "acl_req_data[365]", "acl_req_data[366]", "acl_req_data[367]", "acl_req_data[368]", "acl_req_data[369]", "acl_req_data[370]", "acl_req_data[371]", "acl_req_data[372]", "acl_req_data[373]", "acl_req_data[374]", "acl_req_data[375]", "acl_req_data[376]", "acl_req_data[377]", "acl_req_data[378]", "acl_req_data[379]", "acl_req_data[380]", "acl_req_data[381]", "acl_req_data[382]", "acl_req_data[383]", "egr_data[84]", "egr_data[85]", "egr_data[86]", "egr_data[87]", "egr_data[88]", "egr_data[89]", "egr_data[90]", "egr_data[91]", "egr_data[92]", "egr_data[93]", "egr_data[94]", "egr_data[95]", "egr_data[96]", "egr_data[97]", "egr_data[98]", "egr_data[99]", "egr_data[100]", "egr_data[101]", "egr_data[102]", "egr_data[103]", "egr_data[104]", "egr_data[105]", "egr_data[106]", "egr_data[107]", "egr_data[108]", "egr_data[109]", "egr_data[110]", "egr_data[111]", "egr_data[112]", "egr_data[113]", "egr_data[114]", "egr_data[115]", "egr_data[116]", "egr_data[117]", "egr_data[118]", "egr_data[119]", "egr_data[120]", "egr_data[121]", "egr_data[122]", "egr_data[123]", "egr_data[124]", "egr_data[125]", "egr_data[126]", "egr_data[127]", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "spare bits of the policy request and egress words are driven 0 (interface specification, section Word formats); bit 0 of the AXI response is 0 because only OKAY and SLVERR are returned"
+
+# spare input bits, AXI protection and the byte offset within a word are ignored
+[[allow]]
+what = "unread_input"
+names = ["frag_data[357]", "frag_data[358]", "frag_data[359]", "frag_data[360]", "frag_data[361]", "frag_data[362]", "frag_data[363]", "frag_data[364]", "frag_data[365]", "frag_data[366]", "frag_data[367]", "frag_data[368]", "frag_data[369]", "frag_data[370]", "frag_data[371]", "frag_data[372]", "frag_data[373]", "frag_data[374]", "frag_data[375]", "frag_data[376]", "frag_data[377]", "frag_data[378]", "frag_data[379]", "frag_data[380]", "frag_data[381]", "frag_data[382]", "frag_data[383]", "acl_vd_data[22]", "acl_vd_data[23]", "acl_vd_data[24]", "acl_vd_data[25]", "acl_vd_data[26]", "acl_vd_data[27]", "acl_vd_data[28]", "acl_vd_data[29]", "acl_vd_data[30]", "acl_vd_data[31]", "axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "spare bits of the fragment and verdict words are ignored (interface specification, section Word formats); the registers are 32-bit words with no protection levels, so AxPROT and address bits 1:0 are not read"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -68,6 +96,45 @@ modes = ["shift", "capture"]
 reason = "in test mode the ATE drives the resets synchronously and test_mode bypasses the synchronizers"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["trst_n"]
-reason = "the TAP reset is asynchronous by IEEE 1149.1 and clears only TAP registers"
+reason = "the TAP reset is asynchronous by IEEE 1149.1 and clears only TAP registers; the TAP is held in Test-Logic-Reset by TMS high around its release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start", "u_mbist.done", "u_mbist.bist_sel"]
+reason = "the BIST start request enters core_clk, and done and running enter tck, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_mask"]
+to = ["u_mbist.mask_run"]
+reason = "the mask is written before the start request and is taken only when the synchronized start rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.fail_held"]
+reason = "the fail flags stop changing before done rises and are captured only when the synchronized done is set"
+
+# power
+# Each macro carries the specification's estimate on top of its Liberty power. The feed points
+# are the M8-M9 crossings under each 25 um bump, written by flow/bumps.py (see signoff/sources.toml).
+[power]
+mode = "func"
+workload = "$workload"
+macro_mw.fakeram7_256x256 = 7.0
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+# feed points written by flow/bumps.py from the floorplan database (build/bumps/sources.toml)
+sources.VDD = [["M9", 17.080, 17.080], ["M9", 17.080, 23.080], ["M9", 17.080, 29.080], ["M9", 17.080, 35.080], ["M9", 17.080, 113.080], ["M9", 17.080, 119.080], ["M9", 17.080, 125.080], ["M9", 17.080, 131.080], ["M9", 17.080, 137.080], ["M9", 23.080, 17.080], ["M9", 23.080, 23.080], ["M9", 23.080, 29.080], ["M9", 23.080, 35.080], ["M9", 23.080, 113.080], ["M9", 23.080, 119.080], ["M9", 23.080, 125.080], ["M9", 23.080, 131.080], ["M9", 23.080, 137.080], ["M9", 29.080, 17.080], ["M9", 29.080, 23.080], ["M9", 29.080, 29.080], ["M9", 29.080, 35.080], ["M9", 29.080, 113.080], ["M9", 29.080, 119.080], ["M9", 29.080, 125.080], ["M9", 29.080, 131.080], ["M9", 29.080, 137.080], ["M9", 35.080, 17.080], ["M9", 35.080, 23.080], ["M9", 35.080, 29.080], ["M9", 35.080, 35.080], ["M9", 35.080, 113.080], ["M9", 35.080, 119.080], ["M9", 35.080, 125.080], ["M9", 35.080, 131.080], ["M9", 35.080, 137.080], ["M9", 65.080, 65.080], ["M9", 65.080, 71.080], ["M9", 65.080, 77.080], ["M9", 65.080, 83.080], ["M9", 71.080, 65.080], ["M9", 71.080, 71.080], ["M9", 71.080, 77.080], ["M9", 71.080, 83.080], ["M9", 77.080, 65.080], ["M9", 77.080, 71.080], ["M9", 77.080, 77.080], ["M9", 77.080, 83.080], ["M9", 83.080, 65.080], ["M9", 83.080, 71.080], ["M9", 83.080, 77.080], ["M9", 83.080, 83.080], ["M9", 113.080, 17.080], ["M9", 113.080, 23.080], ["M9", 113.080, 29.080], ["M9", 113.080, 35.080], ["M9", 113.080, 113.080], ["M9", 113.080, 119.080], ["M9", 113.080, 125.080], ["M9", 113.080, 131.080], ["M9", 113.080, 137.080], ["M9", 119.080, 17.080], ["M9", 119.080, 23.080], ["M9", 119.080, 29.080], ["M9", 119.080, 35.080], ["M9", 119.080, 113.080], ["M9", 119.080, 119.080], ["M9", 119.080, 125.080], ["M9", 119.080, 131.080], ["M9", 119.080, 137.080], ["M9", 125.080, 17.080], ["M9", 125.080, 23.080], ["M9", 125.080, 29.080], ["M9", 125.080, 35.080], ["M9", 125.080, 113.080], ["M9", 125.080, 119.080], ["M9", 125.080, 125.080], ["M9", 125.080, 131.080], ["M9", 125.080, 137.080], ["M9", 131.080, 17.080], ["M9", 131.080, 23.080], ["M9", 131.080, 29.080], ["M9", 131.080, 35.080], ["M9", 131.080, 113.080], ["M9", 131.080, 119.080], ["M9", 131.080, 125.080], ["M9", 131.080, 131.080], ["M9", 131.080, 137.080], ["M9", 137.080, 17.080], ["M9", 137.080, 23.080], ["M9", 137.080, 29.080], ["M9", 137.080, 35.080], ["M9", 137.080, 113.080], ["M9", 137.080, 119.080], ["M9", 137.080, 125.080], ["M9", 137.080, 131.080], ["M9", 137.080, 137.080], ["M9", 167.080, 65.080], ["M9", 167.080, 71.080], ["M9", 167.080, 77.080], ["M9", 167.080, 83.080], ["M9", 173.080, 65.080], ["M9", 173.080, 71.080], ["M9", 173.080, 77.080], ["M9", 173.080, 83.080], ["M9", 179.080, 65.080], ["M9", 179.080, 71.080], ["M9", 179.080, 77.080], ["M9", 179.080, 83.080], ["M9", 185.080, 65.080], ["M9", 185.080, 71.080], ["M9", 185.080, 77.080], ["M9", 185.080, 83.080], ["M9", 215.080, 17.080], ["M9", 215.080, 23.080], ["M9", 215.080, 29.080], ["M9", 215.080, 35.080], ["M9", 215.080, 113.080], ["M9", 215.080, 119.080], ["M9", 215.080, 125.080], ["M9", 215.080, 131.080], ["M9", 215.080, 137.080], ["M9", 221.080, 17.080], ["M9", 221.080, 23.080], ["M9", 221.080, 29.080], ["M9", 221.080, 35.080], ["M9", 221.080, 113.080], ["M9", 221.080, 119.080], ["M9", 221.080, 125.080], ["M9", 221.080, 131.080], ["M9", 221.080, 137.080], ["M9", 227.080, 17.080], ["M9", 227.080, 23.080], ["M9", 227.080, 29.080], ["M9", 227.080, 35.080], ["M9", 227.080, 113.080], ["M9", 227.080, 119.080], ["M9", 227.080, 125.080], ["M9", 227.080, 131.080], ["M9", 227.080, 137.080]]
+sources.VSS = [["M9", 14.080, 68.080], ["M9", 14.080, 74.080], ["M9", 14.080, 80.080], ["M9", 14.080, 86.080], ["M9", 20.080, 68.080], ["M9", 20.080, 74.080], ["M9", 20.080, 80.080], ["M9", 20.080, 86.080], ["M9", 26.080, 68.080], ["M9", 26.080, 74.080], ["M9", 26.080, 80.080], ["M9", 26.080, 86.080], ["M9", 32.080, 68.080], ["M9", 32.080, 74.080], ["M9", 32.080, 80.080], ["M9", 32.080, 86.080], ["M9", 68.080, 14.080], ["M9", 68.080, 20.080], ["M9", 68.080, 26.080], ["M9", 68.080, 32.080], ["M9", 68.080, 116.080], ["M9", 68.080, 122.080], ["M9", 68.080, 128.080], ["M9", 68.080, 134.080], ["M9", 74.080, 14.080], ["M9", 74.080, 20.080], ["M9", 74.080, 26.080], ["M9", 74.080, 32.080], ["M9", 74.080, 116.080], ["M9", 74.080, 122.080], ["M9", 74.080, 128.080], ["M9", 74.080, 134.080], ["M9", 80.080, 14.080], ["M9", 80.080, 20.080], ["M9", 80.080, 26.080], ["M9", 80.080, 32.080], ["M9", 80.080, 116.080], ["M9", 80.080, 122.080], ["M9", 80.080, 128.080], ["M9", 80.080, 134.080], ["M9", 86.080, 14.080], ["M9", 86.080, 20.080], ["M9", 86.080, 26.080], ["M9", 86.080, 32.080], ["M9", 86.080, 116.080], ["M9", 86.080, 122.080], ["M9", 86.080, 128.080], ["M9", 86.080, 134.080], ["M9", 116.080, 68.080], ["M9", 116.080, 74.080], ["M9", 116.080, 80.080], ["M9", 116.080, 86.080], ["M9", 122.080, 68.080], ["M9", 122.080, 74.080], ["M9", 122.080, 80.080], ["M9", 122.080, 86.080], ["M9", 128.080, 68.080], ["M9", 128.080, 74.080], ["M9", 128.080, 80.080], ["M9", 128.080, 86.080], ["M9", 134.080, 68.080], ["M9", 134.080, 74.080], ["M9", 134.080, 80.080], ["M9", 134.080, 86.080], ["M9", 164.080, 14.080], ["M9", 164.080, 20.080], ["M9", 164.080, 26.080], ["M9", 164.080, 32.080], ["M9", 164.080, 116.080], ["M9", 164.080, 122.080], ["M9", 164.080, 128.080], ["M9", 164.080, 134.080], ["M9", 170.080, 14.080], ["M9", 170.080, 20.080], ["M9", 170.080, 26.080], ["M9", 170.080, 32.080], ["M9", 170.080, 116.080], ["M9", 170.080, 122.080], ["M9", 170.080, 128.080], ["M9", 170.080, 134.080], ["M9", 176.080, 14.080], ["M9", 176.080, 20.080], ["M9", 176.080, 26.080], ["M9", 176.080, 32.080], ["M9", 176.080, 116.080], ["M9", 176.080, 122.080], ["M9", 176.080, 128.080], ["M9", 176.080, 134.080], ["M9", 182.080, 14.080], ["M9", 182.080, 20.080], ["M9", 182.080, 26.080], ["M9", 182.080, 32.080], ["M9", 182.080, 116.080], ["M9", 182.080, 122.080], ["M9", 182.080, 128.080], ["M9", 182.080, 134.080], ["M9", 218.080, 68.080], ["M9", 218.080, 74.080], ["M9", 218.080, 80.080], ["M9", 218.080, 86.080], ["M9", 224.080, 68.080], ["M9", 224.080, 74.080], ["M9", 224.080, 80.080], ["M9", 224.080, 86.080], ["M9", 230.080, 68.080], ["M9", 230.080, 74.080], ["M9", 230.080, 80.080], ["M9", 230.080, 86.080]]
+
+# coverage
+# The head select below is dead in the pending state. A context enters pending only at
+# allocation, with one held fragment, every hold adds one, and a drop, verdict or eviction
+# leaves pending with the count cleared, so new_list is never true there.
+[[coverage.exclude]]
+module = "ctx_pipe"
+text = ["keep_state[w][18:10] = new_list ? fresh_hold_this : way_head[w];"]
+reason = "a pending context holds at least one fragment, so new_list is never true in the pending branch"
