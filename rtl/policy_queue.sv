@@ -82,8 +82,11 @@ module policy_queue #(
   assign acl_req_data = {28'd0, out_data};
 
   // Entries behind the port register
+  // A push that goes straight to the port register finds every entry free, so every push may
+  // write the entry at the write pointer. That keeps the late acl_req_ready out of the clock
+  // gates' enables.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    assign entry_load[i] = push_to_entry && (write_pointer == POINTER'(i));
+    assign entry_load[i] = push && (write_pointer == POINTER'(i));
 
     clock_gate u_gate (
       .clk         (clk),
