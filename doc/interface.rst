@@ -388,8 +388,9 @@ Resets
 ------
 
 Each domain has its own reset. The block needs its clocks running during a reset: assertion and release are both taken
-through a synchronizer, so a reset acts within three cycles of its port falling and ends within three cycles of its port
-rising.
+through a three-stage synchronizer, so the synchronized reset follows its port by three clock edges. The registers it
+clears take it on the next edge, so every output of the domain is defined from the fourth clock edge after the port
+falls, and the domain leaves reset within four edges of the port rising.
 
 .. list-table::
    :header-rows: 1

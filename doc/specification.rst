@@ -909,3 +909,28 @@ for each bump the estimated drop is about 5%, and with feed points across the wh
 2.4% limit. The grid is therefore fed under the whole pad, and the M8 and M9 straps are sized by the early drop run until
 the drop fits. A pad feeds its rail only where a strap of that rail runs under it, so the straps of each rail must repeat
 at less than the pad width, wherever the top's grid lands.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f2e0c09. Its last three changes came from timing reports. Run place3 put the two worst setup
+paths at ports, so the test-mode reset bypass moved ahead of the synchronizer's last stage, and the verdict port got a
+register ahead of its skid logic. Run grt3 then showed the policy entries' clock gates missing setup from
+``acl_req_ready``, so the entries now load on every push. From here on, an RTL change needs a reason from a report, a
+review or a failing test, and its commit gives that reason.
+
+The outline follows from the synthesized netlist of that commit at 52% utilization and 3:2, and is fixed from now on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized area (Yosys, cells and macros)
+     - 18,029 um\ :sup:`2` (44,771 cells)
+   * - area in the floorplan database (LEF sizes)
+     - 18,254 um\ :sup:`2`: 5,646 of cells and 12,608 of macros
+   * - core
+     - 229.39 x 152.82 um, 35,056 um\ :sup:`2`, 52.1% utilization
+   * - die
+     - 231.56 x 155.17 um, 35,933 um\ :sup:`2`
