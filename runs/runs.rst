@@ -13,7 +13,17 @@ ir-early  bba208b   floorplan, grid only  -          -           -              
 place1    bba208b   detailed placement    -58.7      -578.6      ideal clocks, see rec. not run    -     18,844 um2, 54%       place1.rst
 place2    de3a9c5   detailed placement    -50.1      -1,166.7    ideal clocks           not run    -     19,172 um2, 54%       place2.rst
 place3    c048c50   detailed placement    -91.0      -12,755.7   ideal clocks           not run    -     18,989 um2, 54%       place3.rst
+route1    3ad75a1+  clock tree (stopped)  -39.0      -           5,919 hold buffers     not run    -     -                     cts_grt.rst
+cts2      3ad75a1+  clock tree (failed)   -          -           ODB-0370               not run    -     -                     cts_grt.rst
+grt3      e0861c5   global route          -41.6      -163.8      -6.8 ps, 2,790 buffers 0          -     -                     cts_grt.rst
+ctsB      e0861c5   clock tree (trial)    -34.1      -94.6       2,783 buffers          not run    -     -                     cts_grt.rst
+ctsC      f2e0c09+  global route (trial)  -32.2      -32.2       3,235 buffers          0          -     -                     cts_grt.rst
+route4    f2e0c09   GDS                   -31.0      -147        -60.4 ps (shift)       0          2     18,029 um2 synth      route4.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
+
+A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. WNS and TNS
+from route1 on are with propagated clocks after the tree's repair or after global route, hold is the flow's own repair;
+route4's figures are sign-off's (run signoff1), with DRC as the router's markers.
 
 place0 ran on the RTL of that commit with the flow scripts as they stood, before they were committed; its netlist had
 45,113 cells. mutants0 (bd14b0e+) ran on that commit with compute-stage RTL changes in progress that were committed
@@ -26,4 +36,8 @@ run         commit    result                                          record
 =========== ========= =============================================== =========================
 workload0   748366b   slot_cycles 2.082 against 2.0                   workload_throughput.rst
 mutants0    bd14b0e+  23 of 30 caught over all modules, bar 26        mutants.rst
+ci4         f2e0c09   make ci on a clean clone, 4 threads: pass,      this table
+                      coverage 100/100, mutants 28/30 and 18/20
+signoff1    f2e0c09   make signoff on route4: SIGNOFF FAIL, 23 pass,  signoff1.rst
+                      6 open; own checks pass but core_clk skew
 =========== ========= =============================================== =========================

@@ -67,6 +67,9 @@ for inst in block.getInsts():
     if master.getType() == "CORE_WELLTAP":
         fill(inst.getBBox(), TAP)
         continue
+    # fill and decap stay background
+    if master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+        continue
     fill(inst.getBBox(), colour(inst.getName()))
 
 # pins
