@@ -152,141 +152,54 @@ repair {
 route {
   read_db $results/6_0_eco_placed.odb
   set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
 
-  # Each routed net is held as a special net, so that the router routes only the nets that
-  # the repair step left without wires. Left as regular nets, every net went through the
-  # router's first pass again, which took as long as the full route and over 15 GB.
-  # That pass still visits the whole block, and its memory grows with the metal that it finds
-  # (12 GB with none held, 16 GB with all). So the new routes are kept to the 0.25 um bins
-  # that their guides touch and the bins next to those (near), and a held net keeps as
-  # special wires only its shapes in those bins and one bin further out (held). A bin is
-  # wider than any spacing rule of the kit.
-  set bin [expr {[$block getDbUnitsPerMicron] / 4}]
-  array set near {}
-  array set held_bins {}
+  # Every signal wire goes, and the router routes the whole block again along the guides:
+  # those of the flow's global route for untouched nets, and those of the repair step's
+  # global route for the nets that it rewired. Routing only the rewired nets among held wires
+  # stalled at 40 markers in run eco5, since the router moves no held wire out of a new
+  # cell's way; a routed block's unchanged wires can also leave pins without access (DRT-1231).
+  set destroyed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set x [expr {[$box xMin] / $bin - 2}]} {$x <= [$box xMax] / $bin + 2} {incr x} {
-        for {set y [expr {[$box yMin] / $bin - 2}]} {$y <= [$box yMax] / $bin + 2} {incr y} {
-          set held_bins($x,$y) 1
-        }
-      }
-      for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
-        for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
-          set near($x,$y) 1
-        }
-      }
-    }
-  }
-
-  set held {}
-  set held_length 0
-  set held_guides {}
-  set held_boxes 0
-  set walk [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    $walk begin $wire
-    while {[$walk getNextPath $path]} {
-      while {[$walk getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set inside 0
-        for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin && !$inside} {incr x} {
-          for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
-            if {[info exists held_bins($x,$y)]} { set inside 1; break }
-          }
-        }
-        if {!$inside} continue
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          set point [$path_shape cget -point]
-          odb::dbSBox_create $special_wire $via [$point x] [$point y] NONE
-        } else {
-          odb::dbSBox_create $special_wire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr held_boxes
-      }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
-    $net setSpecial
-    lappend held $net
-    incr held_length [$wire length]
-
-    # The router reads the guides of special nets too and stops at them (DRT-0218), so they
-    # are kept aside for the next incremental global route
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set held_guides [$net getName] $guides
-    $net clearGuides
   }
-  puts "ECO route: [llength $held] nets held with $held_boxes shapes in [array size held_bins] bins,\
-    [expr {[llength [$block getNets]] - [llength $held]}] left to the router"
+  puts "ECO route: wires of $destroyed nets removed, guides kept"
 
-  # The same router settings as the flow's detailed route, on the threads that openroad got
+  # The flow's detailed-route settings (ORFS detail_route.tcl) on the threads that openroad got
   set drc $reports/6_0_eco_route_drc.rpt
-  detailed_route -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-  # Rerouted long nets can break the antenna rules again
+  set arguments [list -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1 -drc_report_iter_step 5]
+  detailed_route {*}$arguments
   set rounds 0
+  if {[repair_antennas]} {
+    detailed_route {*}$arguments
+  }
+  incr rounds
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    detailed_route {*}$arguments
     incr rounds
   }
+  set antenna_nets [check_antennas -report_file $reports/6_0_eco_antennas.log]
 
-  # Outside the bins the router saw no held metal, so no new route may leave them
-  set outside {}
+  # every net with two or more pins has wiring
+  set unrouted {}
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    $walk begin $wire
-    while {[$walk getNextPath $path]} {
-      while {[$walk getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        foreach x [list [$shape xMin] [$shape xMax]] y [list [$shape yMin] [$shape yMax]] {
-          if {![info exists near([expr {$x / $bin}],[expr {$y / $bin}])]} { dict set outside [$net getName] 1 }
-        }
-      }
-    }
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
   }
-  if {[dict size $outside]} {
-    error "ECO route: [dict size $outside] nets were routed outside the held bins: [lrange [dict keys $outside] 0 9]"
-  }
-
-  # held nets back to regular ones, with their own wiring untouched
-  set length 0
-  foreach net $held {
-    foreach special_wire [$net getSWires] { odb::dbSWire_destroy $special_wire }
-    $net clearSpecial
-    foreach entry [dict get $held_guides [$net getName]] {
-      lassign $entry layer via_layer x1 y1 x2 y2 congested jumper term
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { incr length [$wire length] }
-  }
-  if {$length != $held_length} {
-    error "ECO route: the held nets' wiring changed, $held_length wire entries before and $length after"
-  }
-  check_antennas -report_file $reports/6_0_eco_antennas.log
 
   set channel [open $drc]
   set violations [regexp -all {violation type:} [read $channel]]
   close $channel
-  set line "ECO route: $violations DRC violations after detailed route, $rounds antenna rounds"
+  set line "ECO route: $violations DRC violations after detailed route, $rounds antenna rounds,\
+    $antenna_nets antenna violations, [llength $unrouted] nets without wiring"
   puts $line
   set report [open $reports/eco.rpt a]
   puts $report $line
@@ -295,6 +208,20 @@ route {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  write_db $results/6_0_eco_routed.odb
+  if {$violations || $antenna_nets || [llength $unrouted]} {
+    error "ECO route: $violations DRC violations, $antenna_nets antenna violations and\
+      [llength $unrouted] unrouted nets are left: [lrange $unrouted 0 9]"
+  }
+}
+
+trim {
+  # threshold-voltage swaps on the routed database, with its own extraction
+  eco_read_libraries
+  read_db $results/6_0_eco_routed.odb
+  read_spef -name extracted $results/6_0_eco_routed.spef
+  eco_read_modes extracted
+  source $::env(VRU_FLOW)/eco_trim.tcl
   write_db $results/6_1_fill.odb
 }
 
@@ -341,6 +268,6 @@ check {
 }
 
 default {
-  error "ECO_STEP must be extract, repair, route or check, not '$::env(ECO_STEP)'"
+  error "ECO_STEP must be extract, repair, route, trim or check, not '$::env(ECO_STEP)'"
 }
 }
