@@ -13,6 +13,42 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $gates clock gates to ICGx5_ASAP7_75t_L"
 
+# tck registers behind an inverter
+# The TAP's falling-edge register (u_tap.tdo) is clocked through synthesis's inverter on a tck
+# leaf net, and arrived 24.5 ps after the earliest of the tree's other 82 registers at SS
+# (150.2 against 125.7 ps, make targets on route5). Each such inverter takes its input from the
+# net ahead of its leaf driver instead, one buffer level earlier.
+set moved_inverters 0
+foreach net [$block getNets] {
+  if {![string match clknet_*leaf_tck [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_input {}
+  foreach term [[$driver getInst] getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend driver_input [$term getNet] }
+  }
+  if {[llength $driver_input] != 1} continue
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![string match INV* [[$inst getMaster] getName]] || ![$term isInputSignal]} continue
+    set clocks_register 0
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match *DFF* [[[$load getInst] getMaster] getName]]} {
+          set clocks_register 1
+        }
+      }
+    }
+    if {!$clocks_register} continue
+    $term disconnect
+    $term connect [lindex $driver_input 0]
+    puts "ECO: [$inst getName] now on [[lindex $driver_input 0] getName], ahead of [[$driver getInst] getName]"
+    incr moved_inverters
+  }
+}
+puts "ECO: $moved_inverters tck clock inverters moved one level up"
+
 # leaf balancing
 # Routing left the means of the core_clk leaves between 325 and 359 ps at SS (run signoff2). As
 # after the tree, each leaf driver whose registers' mean is more than 7 ps ahead of the 98th
