@@ -27,12 +27,13 @@ ci:
 	$(MAKE) early
 	@echo "ci: 3 passed, 0 failed"
 
-# the complete sign-off, outside CI: the flow to GDS, every check of signoff in every mode with
-# the minimum-fragment workload's power, power and drop again with BIST on all ten macros, and the
-# project's own checks. Every step runs; the target fails if any of them failed. The ECO stage
-# (make eco) is not part of it yet, because its incremental route does not converge.
-signoff: finish
+# the complete sign-off, outside CI: the flow to GDS, the ECO on the routed block, every check of
+# signoff in every mode with the minimum-fragment workload's power, power and drop again with BIST
+# on all ten macros, and the project's own checks. Every step runs; the target fails if any of
+# them failed.
+signoff: finish eco-db
 	@status=0; \
+	$(MAKE) eco-check || status=1; \
 	signoff run signoff/vru.toml --out build/signoff/vru -j $(THREADS) || status=1; \
 	signoff run signoff/vru.toml --only power,ir -D workload=test=bist_all --out build/signoff/bist_power -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -44,8 +45,9 @@ model:
 
 include flow/flow.mk
 
-# the layout that sign-off judges and the hand-off takes (results/asap7/vru/eco for make eco's)
-SIGNOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vru/base
+# the layout that sign-off judges and the hand-off takes, the ECO's (results/asap7/vru/base for
+# the flow's own)
+SIGNOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vru/eco
 include flow/handoff.mk
 
 # own netlist simulations: scan shift through every chain, and no unknown control output after reset

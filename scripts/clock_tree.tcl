@@ -1,7 +1,7 @@
 # Skew and insertion delay of the vru clock trees at one corner
 
 set corner [expr {[info exists ::env(VRU_CORNER)] ? $::env(VRU_CORNER) : "slow"}]
-set database [expr {[info exists ::env(VRU_ODB)] ? $::env(VRU_ODB) : "build/flow/results/asap7/vru/base/6_final.odb"}]
+set database [expr {[info exists ::env(VRU_ODB)] ? $::env(VRU_ODB) : "build/flow/results/asap7/vru/eco/6_final.odb"}]
 set script_dir [file dirname [file normalize [info script]]]
 if {![info exists ::env(VRU_SDC_DIR)]} {
   set ::env(VRU_SDC_DIR) [file join [file dirname $script_dir] sdc]

@@ -6,7 +6,7 @@ netlist=${1:+$(realpath -m "$1")}
 chains=${2:+$(realpath -m "$2")}
 cd "$(dirname "$0")/.."
 
-netlist=${netlist:-build/flow/results/asap7/vru/base/6_final.v}
+netlist=${netlist:-build/flow/results/asap7/vru/eco/6_final.v}
 chains=${chains:-$(dirname "$netlist")/scan_chains.txt}
 out=${NETSIM_BUILD:-build/netsim}/scan
 mkdir -p "$out"

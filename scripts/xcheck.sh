@@ -6,7 +6,7 @@ design=${1:-}
 [ -z "$design" ] || [ "$design" = rtl ] || design=$(realpath -m "$design")
 cd "$(dirname "$0")/.."
 
-design=${design:-build/flow/results/asap7/vru/base/6_final.v}
+design=${design:-build/flow/results/asap7/vru/eco/6_final.v}
 out=${NETSIM_BUILD:-build/netsim}/xcheck_$(basename "$design" .v)
 mkdir -p "$out"
 

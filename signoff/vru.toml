@@ -5,11 +5,11 @@ patience = 4
 # ctrl_clk is core_clk divided by two in the DPU clock generator, so the two are timed together
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# variant: the flow variant whose layout is judged (base; eco for the database of make eco);
+# variant: the flow variant whose layout is judged (eco, the database of make eco; base for the flow's);
 # stage: the database that the logic and layout checks read (-D stage=4_cts while routing runs);
 # workload: the bench run whose activity gives power (test=workload or test=bist_all)
 [vars]
-variant = "base"
+variant = "eco"
 stage = "6_final"
 workload = "test=workload"
 
