@@ -52,7 +52,9 @@ include flow/handoff.mk
 
 # own netlist simulations: scan shift through every chain, and no unknown control output after reset
 SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
-SCAN_CHAINS ?=
+# the chain order that the flow's stitching wrote; the ECO adds and resizes cells but reorders no chain,
+# and the simulation shifts through the netlist in this order
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 .PHONY: scan-sim xcheck visit-bound ir-report targets own-checks
 
@@ -76,11 +78,13 @@ visit-bound:
 TARGETS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
 TARGETS_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(TARGETS_ODB))),$(dir $(TARGETS_ODB))6_final.spef)
 TARGETS_OUT ?= build/targets
+# the synthesized netlist in the frozen floorplan, from the flow
+TARGETS_SYNTH ?= $(FLOW_RESULTS)/1_synth.odb
 
 targets:
 	mkdir -p $(TARGETS_OUT)
 	@status=0; \
-	openroad -no_init -exit -python scripts/utilization.py $(TARGETS_ODB) || status=1; \
+	openroad -no_init -exit -python scripts/utilization.py $(TARGETS_ODB) $(TARGETS_SYNTH) || status=1; \
 	openroad -no_init -exit -python scripts/slvt_share.py $(TARGETS_ODB) || status=1; \
 	openroad -no_init -exit -python scripts/scan_chains.py $(TARGETS_ODB) $(TARGETS_OUT)/scan_chains.txt || status=1; \
 	for corner in slow fast; do \

@@ -3,7 +3,7 @@
 ECO_VARIANT      ?= eco
 ECO_SOURCE       ?= $(FLOW_RESULTS)
 ECO_RESULTS       = $(FLOW_BUILD)/results/asap7/vru/$(ECO_VARIANT)
-ECO_CORES        ?= $(FLOW_CORES)
+ECO_CORES        ?= $(FLOW_ROUTE_CORES)
 
 # margins in ps, on top of the SDC's uncertainty; the hold margin covers the change of up to
 # 7 ps that a full detailed route along kept guides can bring ('signoff help closing', asap7)

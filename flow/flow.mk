@@ -3,6 +3,9 @@
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES   ?= 8
+# detailed routing alone runs on more threads (34 min on 14 in run route6). Results repeat only
+# at the same thread counts, so both are pinned.
+FLOW_ROUTE_CORES ?= 14
 FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/vru/base
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can extend it. DFFHQx4
@@ -36,11 +39,13 @@ grt:
 	$(ORFS) grt
 
 route:
-	$(ORFS) route
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) route
 
 # fill, final report, GDS
 finish:
-	$(ORFS) finish
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) finish
 
 # through global placement, then the floorplan, scan and constraint checks
 flow-ci:

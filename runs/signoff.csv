@@ -1,16 +1,16 @@
 name,figure,value
 vru,bench_latency_cycles,6
 vru,bench_slot_cycles,1.999
-vru,cell_area_um2,6874.78
+vru,cell_area_um2,6912.48
 vru,core_area_um2,35055.7
 vru,die_area_um2,35932.6
 vru,excepted_endpoints,832
 vru,exceptions,17
-vru,hold_slack_ns,-0.00044
+vru,hold_slack_ns,0.00448
 vru,max_delays_ns,10.833
 vru,period_ns,0.833
-vru,power_mw,64.4504
-vru,setup_slack_ns,0.010764
+vru,power_mw,64.976
+vru,setup_slack_ns,0.006447
 vru,synth_cells,44335
 vru,timed_endpoints,66818
-vru,wire_length_um,449088
+vru,wire_length_um,449551
