@@ -959,6 +959,14 @@ extraction. The flow's constraints keep the hold checks of the reset ports that 
 block goes through an ECO stage that repairs slew, setup and hold again on extracted parasitics, with each mode's
 constraints in turn.
 
+The ECO repairs with 10 ps of setup and 8 ps of hold margin and a fan-out limit of 64. It then removes every signal
+wire and routes the whole block again along the kept guides, since routing only the rewired nets among held wires
+stalled (run eco5). A full route along kept guides can move hold by up to 7 ps, which the 8 ps margin covers; in run
+eco7 it took hold at FF from +8.0 to +4.2 ps and setup at SS from +5.45 to +6.45 ps. A last trim step swaps the
+threshold flavour of core_clk leaf drivers on the extracted routed block, and keeps a round of swaps only where every
+mode and corner keeps 5 ps of setup and 3 ps of hold (or its slack before the step, if lower). The step reads skew with
+the SDC's derates on, so its figure is not the one that the 25 ps budget limits; in run eco7 it kept no round.
+
 RTL freeze
 ----------
 

@@ -25,6 +25,9 @@ cts5c     f2e0c09+  clock tree (trial)    -120.9     -           not judged     
 cts5d     169c760+  clock tree            +25.7      0           -72.1 ps (RSZ-0064)    not run    -     -                     cts5.rst
 route5    169c760+  GDS                   +10.8      0           -0.44 ps (FF)          0          0     19,483 um2, 56.0%     route5.rst
 eco5      37e325d+  ECO route (stopped)   +5.5       0           +5.1 ps (before route) -          40    -                     eco5.rst
+eco6      d64d77a+  ECO route (cut off)   +5.5       0           +8.0 ps (before route) -          -     -                     eco7.rst
+route6    2e277a2   GDS                   +10.8      0           -1.45 ps (FF, shift)   0          0     -                     eco7.rst
+eco7      2e277a2   GDS (ECO variant)     +6.4       0           +4.5 ps (FF)           0          0     19,521 um2, 55.7%     eco7.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. cts5a to
@@ -55,4 +58,9 @@ ci6         749858c   make ci on a clean clone: flow-checks stopped   this table
                       on CORE_UTILIZATION (fixed in fff45a5)
 ci7         37e325d   make ci on a clean clone, 4 threads: pass       this table
 signoff3    169c760+  signoff run --record on route5 (base variant)   signoff3.rst
+ci8         2e277a2   make ci on a clean clone, 8 threads: pass,      this table
+                      coverage 100/100, mutants 28/30 and 18/20
+signoff4    2e277a2   signoff run --record on eco7: SIGNOFF FAIL,      eco7.rst
+                      only on three stale pending rows
+signoff5    47798de   signoff run on eco7: SIGNOFF PASS, 29 passed    eco7.rst
 =========== ========= =============================================== =========================
