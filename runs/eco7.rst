@@ -171,3 +171,18 @@ power, workload / BIST              64.5 / 59.5    65.0 / 60.1    reported
 static drop, workload               0.74% (VSS)    0.74% (VSS)    2.4%
 placed instances                    52,326         52,809         about 50,000
 =================================== ============== ============== ==============
+
+Hand-off views of the ECO database
+----------------------------------
+
+``make handoff HANDOFF_JOBS=4`` on eco7's database (commit eccd285) wrote every view and passed every check in 15
+minutes:
+
+.. code-block:: text
+
+   LEF PASS pins: 1125 signal pins for 1125 ports, 0 missing, 0 unknown, 0 with another direction
+   LEF PASS free bands: 0 M7 shapes of the abstract reach into the 9 bands (limit 0)
+   MODEL PASS func slow slack: 0 of 1999 port checks differ by more than 2.0 ps (limit 0)
+   (and the same for every mode at SS and FF)
+   SCAN description: 16 chains of 406 to 407 flops, 1 lockup latches, 91 registers off the chains
+   handoff: every view written, every check passed

@@ -56,7 +56,7 @@ signoff5 read the configuration of 47798de, which differs from 2e277a2 only in t
 | power, heavier workload | estimate about 50 mW | 65.0 mW minimum-fragment workload, 60.1 mW BIST | 47798de, signoff4 (BIST run of the same database) | reported |
 | static IR drop at the simulated power | at most 2.4% | 0.70% VDD, 0.74% VSS (workload); 0.69%, 0.70% (BIST) | 47798de, signoff5 and signoff4 (BIST) | met |
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 47798de, signoff5 | met |
-| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass | 169c760, route5 (`make handoff`); not yet built from the ECO database | open |
+| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | 47798de, eco7 (`make handoff`) | met |
 
 ## Closed and open
 
