@@ -186,3 +186,20 @@ minutes:
    (and the same for every mode at SS and FF)
    SCAN description: 16 chains of 406 to 407 flops, 1 lockup latches, 91 registers off the chains
    handoff: every view written, every check passed
+
+make signoff from a clean checkout (run signoff6)
+-------------------------------------------------
+
+``make signoff`` in a fresh clone of commit 47798de, with an empty build folder, took 1 h 53 min (16:00 to 17:53, part of
+it beside other runs). It repeated route6 and eco7 exactly: the same router marker counts in both detailed routes, the
+same repair and trim lines, and the same sign-off figures (setup_slack_ns=0.006447, hold_slack_ns=0.00448,
+power_mw=64.976, BIST power_mw=60.068). The lock check was N/A, because the clone was not in the project's folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS vru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   scan-sim PASS: 16 chains of 407 407 407 407 407 407 407 407 407 407 407 407 407 407 406 406 flops, 471 shift cycles
+   xcheck PASS (final netlist and RTL); every OUTLINE, UTILIZATION, SLVT, SCAN and CLOCK line PASS
+   workload         BENCH FAIL 2 errors walker way 0: ... largest gap 1270 cycles, 801 gaps over 1024
+
+make signoff exited with status 2, only because of ``make visit-bound``.

@@ -63,4 +63,8 @@ ci8         2e277a2   make ci on a clean clone, 8 threads: pass,      this table
 signoff4    2e277a2   signoff run --record on eco7: SIGNOFF FAIL,      eco7.rst
                       only on three stale pending rows
 signoff5    47798de   signoff run on eco7: SIGNOFF PASS, 29 passed    eco7.rst
+signoff6    47798de   make signoff on a clean clone: SIGNOFF PASS,    eco7.rst
+                      own checks fail only on the visit bound
+ci9         2822e92   make ci on a clean clone, 8 threads: pass,      this table
+                      coverage 100/100, mutants 28/30 and 18/20
 =========== ========= =============================================== =========================

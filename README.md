@@ -18,7 +18,9 @@ hold buffers dark grey, taps light grey; fill and decap are left out.
 pin breaks a slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.74%. The project's own
 checks pass too, the clock skews among them (core_clk 24.5 ps at SS against 25), except one: the age walker's visit
 bound (1,312 cycles against 1,024 in the minimum-fragment workload, design review I1), which is listed in
-`signoff/pending` with its cause. So `make signoff` ends with a failure, and release 1.0 is not made. The RTL was frozen
+`signoff/pending` with its cause. So `make signoff` ends with a failure, and release 1.0 is not made. A `make signoff` from a clean checkout of
+47798de (run signoff6, 1 h 53 min) repeated the layout and every figure exactly, with SIGNOFF PASS and the same own
+checks. The RTL was frozen
 at f2e0c09 and changed once since, in 169c760 (specification, section RTL freeze).
 
 ## Targets and results
