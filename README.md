@@ -13,22 +13,22 @@ Routed layout of run eco7, the ECO database that sign-off judges: macros grey, s
 pipeline red, hold queue blue, policy queue green, egress orange, registers pink, TAP and BIST cyan), clock, repair and
 hold buffers dark grey, taps light grey; fill and decap are left out.
 
-`signoff run` gives **SIGNOFF PASS** for `vru` on the ECO database of run eco7 (run signoff5, commit 47798de: RTL of
-169c760, flow of 47798de). Every mode meets setup and hold at SS, TT and FF (+6.4 ps setup at SS, +4.5 ps hold at FF), no
-pin breaks a slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.74%. The project's own
-checks pass too, the clock skews among them (core_clk 24.5 ps at SS against 25), except one: the age walker's visit
-bound (1,312 cycles against 1,024 in the minimum-fragment workload, design review I1), which is listed in
-`signoff/pending` with its cause. So `make signoff` ends with a failure, and release 1.0 is not made. A `make signoff` from a clean checkout of
-47798de (run signoff6, 1 h 53 min) repeated the layout and every figure exactly, with SIGNOFF PASS and the same own
-checks. The RTL was frozen
-at f2e0c09 and changed once since, in 169c760 (specification, section RTL freeze).
+`signoff run` gives **SIGNOFF PASS** for `vru` on the ECO database of run eco7 (run signoff5, commit 47798de, RTL of
+169c760). Every mode meets setup and hold at SS, TT and FF (+6.4 ps setup at SS, +4.5 ps hold at FF), no pin breaks a
+slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.74%. The project's own checks
+pass too, the clock skews among them (core_clk 24.5 ps at SS against 25), except one: the age walker's visit bound
+(1,312 cycles against 1,024 in the minimum-fragment workload, design review I1), which is listed in `signoff/pending`
+with its cause. So `make signoff` ends with a failure, and release 1.0 is not made. A `make signoff` from a clean
+checkout of 47798de (run signoff6, 1 h 53 min) repeated the layout and every figure exactly, with SIGNOFF PASS and the
+same own checks. The RTL was frozen at f2e0c09 and changed once since, in 169c760 (specification, section RTL freeze).
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Run records are in `runs/` (`runs/runs.rst` has the table).
-Runs route6, eco7, signoff4 and signoff5 ran on the RTL of 169c760; their record is `runs/eco7.rst`. route6 and eco7 ran
-the flow of 2e277a2, whose stages are those of 47798de with detailed route on 14 threads. signoff4 (`--record`) and
-signoff5 read the configuration of 47798de, which differs from 2e277a2 only in the pending list.
+Runs route6, eco7 and signoff4 to signoff6 ran on the RTL of 169c760; their record is `runs/eco7.rst`. route6 and eco7
+ran the flow of 2e277a2 with detailed route restarted on 14 threads, which is what `make finish` of 47798de does.
+signoff4 (`--record`) read the configuration of 2e277a2, and signoff5 that of 47798de, which differs from it only in the
+pending list and runs/signoff.csv. signoff6 repeated all of it from a clean checkout of 47798de.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
