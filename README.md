@@ -54,9 +54,9 @@ pending list and runs/signoff.csv. signoff6 repeated all of it from a clean chec
 | lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | 47798de, eco7, `make targets` | met |
 | scan shift through every chain, final netlist | pass | pass, 16 chains | 47798de, eco7 (`make scan-sim`) | met |
 | no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | 47798de, eco7 (`make xcheck`) | met |
-| age walker visit bound (white-box bench) | 1,024 cycles | 1,312 cycles in the minimum-fragment workload | 47798de, `make visit-bound` | not met |
-| power, heavier workload | estimate about 50 mW | 65.0 mW minimum-fragment workload, 60.1 mW BIST | 47798de, signoff4 (BIST run of the same database) | reported |
-| static IR drop at the simulated power | at most 2.4% | 0.70% VDD, 0.74% VSS (workload); 0.69%, 0.70% (BIST) | 47798de, signoff5 and signoff4 (BIST) | met |
+| age walker visit bound (white-box bench) | 1,024 cycles | 1,312 cycles in the minimum-fragment workload | 47798de, eco7 (`make visit-bound`), again in signoff6 | not met |
+| power, heavier workload | estimate about 50 mW | 65.0 mW minimum-fragment workload, 60.1 mW BIST | 47798de, signoff5 (workload); 2e277a2, BIST run beside signoff4; both again in signoff6 | reported |
+| static IR drop at the simulated power | at most 2.4% | 0.70% VDD, 0.74% VSS (workload); 0.69%, 0.70% (BIST) | 47798de, signoff5 (workload); 2e277a2, BIST run beside signoff4 (`make ir-report`) | met |
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 47798de, signoff5 | met |
 | hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | 47798de, eco7 (`make handoff`) | met |
 
