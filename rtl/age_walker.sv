@@ -3,6 +3,14 @@
 // slot. The age check of the word read is registered, and a stale context then goes into a short
 // eviction queue for the scheduler, whose eviction slot checks the age again, so a context that
 // changed after the walk read it is left alone.
+//
+// Only a candidate can be stale: a context that is neither free nor waiting for its verdict
+// (state bits 1:0 not free, and not state bit 0 with state bit 2). A candidate map of one bit for
+// each pair of sets of a way lets the walk pass a pair with no candidate in one cycle without a
+// read. A state write that leaves a candidate sets its pair's bit, one cycle after the write
+// lands. The bit is cleared when the walk has read both sets of the pair, found no candidate and
+// seen no such write to the pair since the first of the two reads was granted. A set bit never
+// hides a candidate, so the map only saves reads.
 module age_walker (
   input  logic            clk,
   input  logic            rst_n,
@@ -16,6 +24,10 @@ module age_walker (
   input  logic [1:0]      walk_gnt,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0][63:0] state_rdata,
+  // the slot pipeline's state writes, for the candidate map
+  input  logic [1:0]      state_we,
+  input  logic [1:0][7:0] state_waddr,
+  input  logic [1:0][63:0] state_wdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic            evict_valid,
   output logic            evict_way,
@@ -25,6 +37,11 @@ module age_walker (
 );
 
   localparam int QUEUE = 4;
+  localparam int PAIRS = 128;
+
+  function automatic logic candidate(logic [2:0] state);
+    return (state[1:0] != 2'd0) && !(state[0] && state[2]);
+  endfunction
 
   logic [31:0]        fresh;
   logic [23:0]        ticks;
@@ -70,29 +87,85 @@ module age_walker (
   end
 
   // Walk
-  // A read is asked for only while the queue has room for every post still in flight.
+  // A read is asked for only while the queue has room for every post still in flight, and never
+  // in a cycle in which the walk passes a pair without candidates.
+  logic [1:0][PAIRS-1:0] dirty;
+  logic [1:0][PAIRS-1:0] dirty_after;
+  logic [1:0]            marked;
+  logic [1:0][6:0]       marked_pair;
+  logic [1:0]            clean_q;
+  logic [1:0]            pass;
+  logic [1:0]            keep;
+  logic [1:0]            read_cand;
+  logic [1:0]            mark_here;
+  logic [1:0]            mark_read;
+  logic [1:0]            clear;
+  logic [1:0][7:0]       walk_next;
+
   assign in_flight = 3'(read_pending[0]) + 3'(read_pending[1]) + 3'(stale[0]) + 3'(stale[1]);
   for (genvar w = 0; w < 2; w++) begin : g_walk
-    assign walk_req[w] = enable && ((4'(used) + 4'(in_flight)) <= 4'd2);
+    // each bit with its successor, so that the bit of the next pair is selected by the pointer
+    for (genvar i = 0; i < PAIRS; i++) begin : g_after
+      assign dirty_after[w][i] = dirty[w][(i + 1) % PAIRS];
+    end
+
+    // A write that left a candidate, registered: its pair's bit is set on the next edge, and until
+    // then the registered write stands in for the bit.
+    assign mark_here[w] = marked[w] && (marked_pair[w] == walk_addr[w][7:1]);
+    assign mark_read[w] = marked[w] && (marked_pair[w] == read_set[w][7:1]);
+    assign pass[w] = enable && clean_q[w] && !mark_here[w];
+    assign walk_req[w] = enable && !pass[w] && ((4'(used) + 4'(in_flight)) <= 4'd2);
     assign post[w] = stale[w];
+    assign walk_next[w] = walk_addr[w] + (pass[w] ? 8'd2 : {7'd0, walk_gnt[w]});
+    assign read_cand[w] = read_pending[w] && candidate(state_rdata[w][2:0]);
+    // the second read of a pair has come back with no candidate in the pair
+    assign clear[w] = read_pending[w] && read_set[w][0] && !(keep[w] || read_cand[w] || mark_read[w]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         walk_addr[w] <= '0;
         read_pending[w] <= 1'b0;
         stale[w] <= 1'b0;
+        marked[w] <= 1'b0;
+        clean_q[w] <= 1'b0;
+        keep[w] <= 1'b0;
+        dirty[w] <= '0;
       end else begin
         read_pending[w] <= walk_gnt[w];
         // Pending or deny with bit 2 set has a request outstanding and is never stale
         stale[w] <= read_pending[w] && (state_rdata[w][1:0] != 2'd0) && !fresh[state_rdata[w][63:59]]
                     && !(state_rdata[w][0] && state_rdata[w][2]);
-        if (walk_gnt[w]) begin
-          walk_addr[w] <= walk_addr[w] + 8'd1;
+        walk_addr[w] <= walk_next[w];
+        marked[w] <= state_we[w] && candidate(state_wdata[w][2:0]);
+        // The pointer's pair is clean when the walk stands at its first set and neither the bit nor
+        // a registered write marks it. A pointer that stays keeps its answer until a write marks
+        // the pair; a clear on this edge belongs to the pair behind the pointer.
+        if (pass[w] || (walk_gnt[w] && walk_addr[w][0])) begin
+          clean_q[w] <= !dirty_after[w][walk_addr[w][7:1]]
+                        && !(marked[w] && (marked_pair[w] == walk_addr[w][7:1] + 7'd1));
+        end else if (walk_gnt[w]) begin
+          clean_q[w] <= 1'b0;
+        end else begin
+          clean_q[w] <= clean_q[w] && !mark_here[w];
+        end
+        // A pair's reads see every write that landed before the first of them was granted
+        if (walk_gnt[w] && !walk_addr[w][0]) begin
+          keep[w] <= 1'b0;
+        end else begin
+          keep[w] <= keep[w] || read_cand[w] || mark_read[w];
+        end
+        for (int i = 0; i < PAIRS; i++) begin
+          if (marked[w] && (marked_pair[w] == 7'(i))) begin
+            dirty[w][i] <= 1'b1;
+          end else if (clear[w] && (read_set[w][7:1] == 7'(i))) begin
+            dirty[w][i] <= 1'b0;
+          end
         end
       end
     end
 
     always_ff @(posedge clk) begin
+      marked_pair[w] <= state_waddr[w][7:1];
       if (walk_gnt[w]) begin
         read_set[w] <= walk_addr[w];
       end

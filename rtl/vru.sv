@@ -294,6 +294,9 @@ module vru #(
   logic            evict_pop;
   logic            walker_empty;
   logic [1:0][63:0] state_rdata;
+  logic [1:0]        state_we;
+  logic [1:0][7:0]   state_addr;
+  logic [1:0][63:0]  state_wdata;
 
   age_walker u_walker (
     .clk         (core_clk),
@@ -307,6 +310,9 @@ module vru #(
     .walk_addr   (walk_addr),
     .walk_gnt    (walk_gnt),
     .state_rdata (state_rdata),
+    .state_we    (state_we),
+    .state_waddr (state_addr),
+    .state_wdata (state_wdata),
     .evict_valid (evict_valid),
     .evict_way   (evict_way),
     .evict_set   (evict_set),
@@ -388,9 +394,6 @@ module vru #(
   logic [1:0][63:0]  key_lo_wdata;
   logic [1:0][63:0]  key_lo_rdata;
   logic [1:0]        state_ce;
-  logic [1:0]        state_we;
-  logic [1:0][7:0]   state_addr;
-  logic [1:0][63:0]  state_wdata;
   logic [1:0]        bitmap_ce;
   logic [1:0]        bitmap_we;
   logic [1:0][127:0] bitmap_wdata;

@@ -78,5 +78,6 @@ bist_all tdo
 bist_all none +stuck_macro=u_bitmap_1
 latency latency
 latency visit_bound
+workload walk_pass
 EOF
 exit $status

@@ -797,6 +797,8 @@ module vru_tb;
   int     walk_stretches = 0;
   longint last_read [2][SETS];
   longint walk_reads [2] = '{0, 0};
+  longint walk_passes [2] = '{0, 0};
+  int     walk_bad_passes [2] = '{0, 0};
   longint walk_gap_max [2] = '{0, 0};
   int     walk_violations [2] = '{0, 0};
 
@@ -821,6 +823,7 @@ module vru_tb;
   // again from the last cycle with enable low.
   task automatic monitor_walker();
     int set;
+    logic [63:0] word;
     if (!(dut.u_walker.rst_n && dut.u_walker.enable)) begin
       if (walk_enabled)
         foreach (last_read[w, s])
@@ -845,8 +848,38 @@ module vru_tb;
         last_read[w][set] = cycle;
         walk_reads[w]++;
       end
+      // A pair passed without a read counts as visited only if the state macro holds no context
+      // there that can age, which the probe reads from the macro model itself.
+      if (dut.u_walker.pass[w]) begin
+        for (int k = 0; k < 2; k++) begin
+          set = int'(dut.u_walker.walk_addr[w]) + k;
+          word = (w == 0) ? dut.u_state_0.u_macro.mem[set] : dut.u_state_1.u_macro.mem[set];
+          if (can_age(word)) begin
+            walk_bad_passes[w]++;
+            if (walk_bad_passes[w] == 1)
+              fail($sformatf("walker: way %0d set %0d passed without a read while its state word %h can age",
+                             w, set, word));
+            continue;
+          end
+          walk_gap(w, set, cycle, "passed");
+          last_read[w][set] = cycle;
+          walk_passes[w]++;
+        end
+      end
     end
   endtask
+
+  // the interface specification's rule (section Aging): a context that is neither free nor waiting
+  // for its verdict (pending with the request sent, or deny with a request outstanding)
+  function automatic bit can_age(input logic [63:0] word);
+    bit waiting;
+    waiting = word[0] && word[2];
+`ifdef BENCH_FAULT
+    if ($test$plusargs("fault=walk_pass"))
+      waiting = 1'b0;
+`endif
+    return (word[1:0] != 2'd0) && !waiting;
+  endfunction
 
   task automatic walker_report();
     if (walk_enabled)
@@ -858,9 +891,9 @@ module vru_tb;
     else if (walk_reads[0] + walk_reads[1] == 0)
       fail("walker: no state read seen");
     for (int w = 0; w < 2; w++)
-      $display("walker way %0d: %0d reads in %0d cycles with enable high (rises %0d), largest gap %0d cycles, %0d gaps over %0d",
-               w, walk_reads[w], walk_enabled_cycles, walk_stretches, walk_gap_max[w], walk_violations[w],
-               visit_limit);
+      $display("walker way %0d: %0d reads and %0d sets passed in %0d cycles with enable high (rises %0d), largest gap %0d cycles, %0d gaps over %0d, %0d passes of a context that can age",
+               w, walk_reads[w], walk_passes[w], walk_enabled_cycles, walk_stretches, walk_gap_max[w],
+               walk_violations[w], visit_limit, walk_bad_passes[w]);
   endtask
 `endif
 
