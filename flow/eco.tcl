@@ -72,6 +72,7 @@ repair {
   set net_pins [eco_net_pins $block]
 
   source $::env(VRU_FLOW)/eco_clock.tcl
+  source $::env(VRU_FLOW)/eco_ports.tcl
   repair_design -verbose
   source $::env(VRU_FLOW)/eco_slew.tcl
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

@@ -53,11 +53,13 @@ puts "ECO: $moved_inverters tck clock inverters moved one level up"
 # Routing left the means of the core_clk leaves between 325 and 359 ps at SS (run signoff2). As
 # after the tree, each leaf driver whose registers' mean is more than 7 ps ahead of the 98th
 # percentile gets BUFx2 delay cells at its input, one a round, now timed on the extracted
-# parasitics of the functional mode at SS. Macros are left as they are.
-proc eco_leaf_means {} {
+# parasitics of the functional mode at SS. Macros are left as they are. ctrl_clk's leaves are
+# balanced the same way, since its tree spread 31.3 ps at SS on the database of run eco8, against
+# the 25 ps budget, with no balancing after routing.
+proc eco_leaf_means {clock} {
   set times {}
   set latencies [::clock_arrival::latencies]
-  dict for {pin scenes} [dict get $latencies core_clk] {
+  dict for {pin scenes} [dict get $latencies $clock] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if {[llength $driver] != 1} continue
@@ -76,26 +78,29 @@ proc eco_leaf_means {} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set means [eco_leaf_means]
-set sorted [lsort -real [dict values $means]]
-set target [lindex $sorted [expr {int([llength $sorted] * 0.98)}]]
-puts "ECO: [llength $sorted] core_clk leaves, mean latency [format %.1f [lindex $sorted 0]] to\
-  [format %.1f [lindex $sorted end]] ps, target [format %.1f $target] ps"
 set balance_count 0
-for {set round 0} {$round < 6} {incr round} {
-  set inserted 0
-  dict for {input mean} $means {
-    if {$target - $mean < 7} continue
-    lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
-    insert_buffer -load_pins [list $input] -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_balance_$balance_count -net_name eco_balance_net_$balance_count
-    incr balance_count
-    incr inserted
+foreach clock {core_clk ctrl_clk} {
+  set means [eco_leaf_means $clock]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int([llength $sorted] * 0.98)}]]
+  puts "ECO: [llength $sorted] $clock leaves, mean latency [format %.1f [lindex $sorted 0]] to\
+    [format %.1f [lindex $sorted end]] ps, target [format %.1f $target] ps"
+  set first_cell $balance_count
+  for {set round 0} {$round < 6} {incr round} {
+    set inserted 0
+    dict for {input mean} $means {
+      if {$target - $mean < 7} continue
+      lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+      insert_buffer -load_pins [list $input] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_balance_$balance_count -net_name eco_balance_net_$balance_count
+      incr balance_count
+      incr inserted
+    }
+    if {!$inserted} break
+    set means [eco_leaf_means $clock]
   }
-  if {!$inserted} break
-  set means [eco_leaf_means]
+  set sorted [lsort -real [dict values $means]]
+  puts "ECO: [expr {$balance_count - $first_cell}] delay cells at $clock leaf inputs, leaf mean latency now\
+    [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps"
 }
-set sorted [lsort -real [dict values $means]]
-puts "ECO: $balance_count delay cells at leaf inputs, leaf mean latency now [format %.1f [lindex $sorted 0]] to\
-  [format %.1f [lindex $sorted end]] ps"

@@ -22,9 +22,22 @@ proc trim_worst {} {
 }
 
 # earliest and latest register of each leaf driver of a clock, per scene, in ps
+# Latches are left out, as in the skew budget (specification, section Clocks), which counts
+# edge-triggered registers only: the scan lockup latch on core_clk opens on the other edge and
+# alone made the step read 44.9 ps of skew on eco8's database, where the registers spread 24.8 ps.
+proc trim_latches {} {
+  set latches {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(DHL|DLL)x} [$master getName]]} { lappend latches [$master getName] }
+    }
+  }
+  return $latches
+}
+
 proc trim_leaves {clock scenes} {
   set leaves {}
-  dict for {pin times} [dict get [::clock_arrival::latencies] $clock] {
+  dict for {pin times} [dict get [::clock_arrival::latencies [trim_latches]] $clock] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if {[llength $driver] != 1} continue
@@ -65,17 +78,18 @@ proc trim_largest {skews} {
 }
 
 # clock skew
-# Routing moves the core_clk leaves again after the ECO's balancing, which works on placement
-# estimates of its new nets. Each round takes the scene with the larger skew, slows by one
-# flavour the leaf drivers whose earliest register lies in the lower part of the excess, and
-# speeds up those whose latest register lies in the upper part. A round stands only if the
-# larger skew falls and setup and hold keep their margins in every scene.
+# Routing moves the clock leaves again after the ECO's balancing, which works on placement
+# estimates of its new nets, and ctrl_clk's leaves are not balanced at all. For each clock in
+# turn, each round takes the scene with the larger skew, slows by one flavour the leaf drivers
+# whose earliest register lies in the lower part of the excess, and speeds up those whose latest
+# register lies in the upper part. A round stands only if the larger skew falls and setup and
+# hold keep their margins in every scene.
 set block [ord::get_db_block]
 set trim_scenes {func_slow func_fast}
-set trim_clock core_clk
 lassign [trim_worst] setup_start hold_start
 set setup_floor [expr {min($setup_start, $::env(ECO_TRIM_SETUP_MARGIN))}]
 set hold_floor [expr {min($hold_start, $::env(ECO_TRIM_HOLD_MARGIN))}]
+foreach trim_clock {core_clk ctrl_clk} {
 set leaves [trim_leaves $trim_clock $trim_scenes]
 set skews [trim_skew $leaves $trim_scenes]
 set skew [trim_largest $skews]
@@ -138,3 +152,4 @@ dict for {scene figures} $skews {
 }
 puts "TRIM $trim_clock skew [format %.1f $skew] ps after $swaps swaps, setup [format %.2f $setup] ps,\
   hold [format %.2f $hold] ps"
+}
