@@ -157,14 +157,14 @@ when its named run passes, and the status of each run is in the README.
        workload, and revisits of up to 620 cycles in random traffic. Stale ways are still evicted in place by fragment
        slots of their set.
      - moderate
-     - Partly fixed. Allocation now prefers way 0 in even sets and way 1 in odd sets, so slot writes spread over both
-       state macros. In the minimum-fragment workload the largest gap fell from 8,126 to 1,312 cycles, still over the
-       bound. Every slot writes one way on one of its two edges, so at full load each walk gets one edge in four on
-       average and a round of 256 reads averages 1,024 cycles. No way preference can keep the bound there, and a fix
-       needs walker edges that the single-port state macros do not have. The gap stays within a third of the shortest
-       epoch (4,096 cycles), so the 5-bit age still cannot wrap unseen.
-     - ``make visit-bound`` (white-box bench build): fails on ``+test=workload``, passes on ``random``, ``latency``,
-       ``resets`` and ``bist_all``
+     - Fixed in two steps. First, allocation prefers way 0 in even sets and way 1 in odd sets, so slot writes spread over
+       both state macros: the largest gap fell from 8,126 to 1,312 cycles, still over the bound, because every slot
+       writes one way on one of its two edges, so at full load each walk gets one edge in four and a round of 256 reads
+       averages 1,024 cycles. Second, each way keeps a candidate map of one bit per pair of sets, and the walk passes a
+       pair with no context that can age in one cycle without a read (specification, section Aging). The largest gap
+       in the minimum-fragment workload fell to 195 cycles. What remains is row I5.
+     - ``make visit-bound`` (white-box bench build): passes on ``+test=workload``, ``random``, ``latency``, ``resets``
+       and ``bist_all``; a passed set counts only when the macro model's word there cannot age (fault ``walk_pass``)
    * - I2
      - With ``POLICY_DEPTH`` at 2, back-to-back first fragments lose every third slot even while the ACL engine is ready,
        because the ports are registered and the entry is reserved at the grant. Depth 2 was expected to stall only under
@@ -187,3 +187,15 @@ when its named run passes, and the status of each run is in the README.
      - minor
      - Listed, not removed. The testbench notes give the reasoning for each.
      - mutant run of the sign-off bench
+   * - I5
+     - The candidate map spares only the reads of pairs with no context that can age. Under full load with most
+       contexts able to age, as in a flood of datagrams that never send a first fragment, every pair stays marked and
+       each walk is again limited to one edge in four. A cycle model of the walk at full load (``model/walk_model.py``,
+       100,000 cycles, seeds 1 to 3) keeps the 1,024-cycle bound with up to 128 such contexts in each way, exceeds it
+       from about 160, and gives a largest gap of 1,188 cycles with all 256. The gap stays within a third of the
+       shortest epoch (4,096 cycles), so the 5-bit age cannot wrap unseen, and fragment slots still reclaim stale ways
+       of their own set in place.
+     - moderate
+     - Open. Keeping the bound there needs more read edges on the state words than two single-port macros give at full
+       load. No bench run has such a flood at full load; the figures are the model's.
+     - none; the model is not the RTL

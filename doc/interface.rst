@@ -315,10 +315,13 @@ A context with its request outstanding is freed only after its verdict, so the A
 A request that is never answered keeps its way taken until the next core reset.
 
 The walker reads a way's state only on an edge that no slot uses for that way. It must check every context at least once
-every 1,024 cycles. Allocation prefers way 0 in even sets and way 1 in odd sets, which spreads the slots' writes over both
-ways. Under full load every slot still writes one way, so each walk gets about one edge in four and a round takes about
-1,024 cycles on average. The bound is then exceeded, by up to 1,312 cycles in the minimum-fragment workload, which is
-still well within the shortest epoch of 4,096 cycles.
+every 1,024 cycles. A context that can age is checked by reading its state word. A context that cannot age (free, or
+waiting for its verdict) may instead be checked through a candidate map in flops, which the walker keeps for every pair
+of sets of a way and which is never clear while the pair holds a context that can age. Allocation prefers way 0 in even
+sets and way 1 in odd sets, which spreads the slots' writes over both ways. Under full load every slot still writes one
+way, so each walk gets about one edge in four for its reads. The bound is kept in every bench run (largest gap 195 cycles
+in the minimum-fragment workload), but not under full load when most contexts can age, as in a flood of datagrams that
+never send their first fragment; the gap then stays well within the shortest epoch of 4,096 cycles (design review, I5).
 
 Throughput and latency
 ----------------------

@@ -85,7 +85,8 @@ A verdict acts only with a lag of 0. A repeated verdict's lag stops at 1, becaus
 
 The walker and the epoch counter are not modelled as time. Epochs are long against every other event, so any live
 context may reach its age limit at any step. From then on it is stale whenever its request is not outstanding, and the
-walker may find it at any later step. The parser may stop at any step. From then on the model checks that the block
+walker may find it at any later step. The walker's candidate map (specification, section Aging) is not modelled: it only
+spares the reads of contexts that cannot be stale, so the walker's moves in the model stay the same. The parser may stop at any step. From then on the model checks that the block
 drains completely with the ACL engine answering and time passing.
 
 .. list-table::
