@@ -19,12 +19,17 @@ foreach bterm [$block getBTerms] {
     if {[$term isInputSignal]} { incr loads }
   }
   if {!$loads} continue
+  # The port keeps its net, whose name may be the port's own, and the driver and the other loads
+  # move to a new net ahead of the buffer. Moving the port instead left two nets named
+  # scan_out[5] in the netlist of run eco10, which sign-off read as a loop and a fight.
   set cell [odb::dbInst_create $block $port_master eco_port_buffer_$port_buffers]
-  set port_net [odb::dbNet_create $block eco_port_net_$port_buffers]
-  [$cell findITerm A] connect $net
-  $bterm disconnect
-  $bterm connect $port_net
-  [$cell findITerm Y] connect $port_net
+  set inner [odb::dbNet_create $block eco_port_net_$port_buffers]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $inner
+  }
+  [$cell findITerm A] connect $inner
+  [$cell findITerm Y] connect $net
   lassign [[$driver getInst] getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
