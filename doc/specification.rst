@@ -448,7 +448,8 @@ there. Inside the block the following must hold as well:
 
 - A slot reads a set before the previous slot's write to it lands, and only forwarding hides this.
 - The walker uses only edges of the state macros that no slot uses (see Aging). It must never take an edge that the slot
-  pipeline owns, or a granted slot would stall.
+  pipeline owns, or a granted slot would stall. Its candidate map must never be clear for a pair that holds a context
+  that can age, or that context would go unchecked.
 - An append from write-back takes its hold bank's edge first, and the drain engine waits a cycle when it wants the same
   bank (see Hold queue). A drain must never read an entry whose append has not been written yet.
 - BIST takes every macro port, so it starts only when the core side is quiet (see BIST and test).
@@ -495,8 +496,27 @@ could age out, be reallocated 16 times and take the late verdict for another dat
 
 The walker must come back to every context well within one epoch, so that the 5-bit age cannot wrap unseen. Its bound is
 given in the interface specification, section Aging. Allocation prefers way 0 in even sets and way 1 in odd sets, so that
-the slots' writes, and with them the free edges, are spread over both state macros. Under full load each walk then gets
-about one edge in four, and the bound is not kept everywhere (design review, I1).
+the slots' writes, and with them the free edges, are spread over both state macros. Under full load each walk still gets
+only about one edge in four, so reading all 256 words of a way takes about 1,024 cycles on average, and longer where the
+writes lean on one way for a while (1,312 cycles in the minimum-fragment workload, design review I1).
+
+Only a candidate can be stale: a context that is neither free nor waiting for its verdict (state bits 1:0 not free, and
+not state bit 0 with state bit 2). Each way therefore keeps a candidate map in flops, one bit for each pair of sets
+(128 bits a way). A state write from the slot pipeline that leaves a candidate is registered and sets its pair's bit on
+the next edge; until then the registered write stands in for the bit. A walk that stands at the first set of a pair whose
+bit is clear, and that no registered write marks, passes the pair in one cycle without a read and asks for no edge in
+that cycle. Otherwise it reads both sets of the pair on free edges as before. The bit is cleared when the second read has
+come back, if neither word was a candidate and no write that left a candidate reached the pair after the first of the two
+reads was granted; a write that lands before a read is seen by that read. A set bit therefore never hides a candidate,
+and the map only spares reads. The pass decision for the pair ahead is registered one cycle early from the map, so the
+pointer selects the map through flops only. The map is cleared by a core reset, whose sweep frees every context before
+the walk is enabled.
+
+With the map, the walk reads only pairs that hold a candidate or held one since the walk last read them. In the
+minimum-fragment workload at most a few contexts are candidates at once, because a datagram's context waits for its
+verdict from its first fragment on and is freed by the verdict or the last fragment, and the largest gap between visits
+fell to 195 cycles (``make visit-bound``). Under full load with many candidates, as in a flood of datagrams that never
+send a first fragment, every pair is marked and the walk is again limited to about one edge in four (design review I5).
 
 BIST and test
 -------------
@@ -644,6 +664,12 @@ gate copy, whose registers arrive early gets delay buffers at its input until it
 7 ps of the 98th percentile of the leaves. The macros are balanced the same way to 45 ps ahead of that target, for their
 input hold. The ctrl_clk tree then gets a buffer chain at its root that brings its mean latency to within 10 ps of
 core_clk's.
+
+Routing and the ECO's repairs move the leaves again. The ECO stage therefore balances the leaves of core_clk and of
+ctrl_clk once more on the extracted parasitics of the routed block, in the same way, and its trim step then swaps the
+threshold flavour of the earliest and latest leaf drivers of both trees on the ECO's own extraction (see Flow
+margins). ctrl_clk had no balancing after the tree until run eco9; on the database of run eco8 its 22 leaves spread
+31.3 ps at SS.
 
 Sizes and margins
 -----------------
@@ -962,10 +988,18 @@ constraints in turn.
 The ECO repairs with 10 ps of setup and 8 ps of hold margin and a fan-out limit of 64. It then removes every signal
 wire and routes the whole block again along the kept guides, since routing only the rewired nets among held wires
 stalled (run eco5). A full route along kept guides can move hold by up to 7 ps, which the 8 ps margin covers; in run
-eco7 it took hold at FF from +8.0 to +4.2 ps and setup at SS from +5.45 to +6.45 ps. A last trim step swaps the
-threshold flavour of core_clk leaf drivers on the extracted routed block, and keeps a round of swaps only where every
-mode and corner keeps 5 ps of setup and 3 ps of hold (or its slack before the step, if lower). The step reads skew with
-the SDC's derates on, so its figure is not the one that the 25 ps budget limits; in run eco7 it kept no round.
+eco7 it took hold at FF from +8.0 to +4.2 ps and setup at SS from +5.45 to +6.45 ps, and in run eco11 hold from +8.0
+to +0.4 ps, more than the margin was sized for; the trim step's swaps then left +1.5 ps by the ECO's figure and +2.7 ps
+by sign-off's (run signoff9). A later run that loses more should raise the hold margin rather than accept a miss. Before its repairs the ECO balances the leaves of core_clk and of ctrl_clk on the extracted parasitics (see
+Clock tree), and gives a buffer of its own to every output port whose net also drives logic. Scan stitching connects
+each ``scan_out`` port to the net of its chain's last flop, which may drive logic too, and a port must meet logic only
+through a buffer or pad. A last trim step swaps the threshold flavour of core_clk and then ctrl_clk leaf drivers on the extracted
+routed block, and keeps a round of swaps only where every mode and corner keeps 5 ps of setup and 3 ps of hold (or its
+slack before the step, if lower). Its skew is the spread of the leaves' edge-triggered registers, each midway between
+its early and late arrival with the SDC's derates; latches are left out as in the skew budget. With the scan lockup
+latch counted, the step had read 41.8 ps in run eco7 and 44.9 ps in run eco8 and kept no round. In run eco11 it took
+core_clk from 25.0 to 19.6 ps and ctrl_clk from 27.6 to 18.5 ps by its own figure, and ``make targets`` then read
+21.7 and 19.1 ps at SS, 24.1 and 17.3 ps at FF.
 
 RTL freeze
 ----------
@@ -980,6 +1014,13 @@ One change followed, in commit 169c760, for two reasons. Design review I1 (the a
 whole minimum-fragment workload) made allocation prefer way 0 in even sets and way 1 in odd sets. Run signoff1's worst
 setup path (``u_ctx.res_fresh_drop`` through an OR gate to the bitmap write word) made the keep bit of each way a
 register of its own. The netlist of that commit has 44,218 cells and 17,982 um\ :sup:`2`, 52.0% of the core.
+
+A second change followed for design review I1, because the way preference left the walk's largest gap at 1,312 cycles
+against 1,024 in the minimum-fragment workload (``make visit-bound`` in run eco7). The walker gained the candidate map
+(see Aging), 256 flops and their set, clear and select logic, which spares the reads of pairs with no context that can
+age. The netlist of that commit has 46,073 cells and 18,209 um\ :sup:`2` (Yosys); in the floorplan database its cells
+take 5,825 um\ :sup:`2`, 52.6% of the core with the macros (``make targets`` on run eco11), within the 52% +-1 of the
+frozen outline.
 
 The outline follows from the synthesized netlist of commit f2e0c09 at 52% utilization and 3:2, and is fixed from now on.
 The flow takes it as an explicit die and core area, and the floorplan check holds the flow to it.

@@ -28,9 +28,17 @@ eco5      37e325d+  ECO route (stopped)   +5.5       0           +5.1 ps (before
 eco6      d64d77a+  ECO route (cut off)   +5.5       0           +8.0 ps (before route) -          -     -                     eco7.rst
 route6    2e277a2   GDS                   +10.8      0           -1.45 ps (FF, shift)   0          0     -                     eco7.rst
 eco7      2e277a2   GDS (ECO variant)     +6.4       0           +4.5 ps (FF)           0          0     19,521 um2, 55.7%     eco7.rst
+route7    277bb30   GDS                   +4.1       0           -2.78 ps (FF, shift)   0          0     -                     eco11.rst
+eco8      277bb30   GDS (ECO variant)     +10.0      0           +5.8 ps (FF)           -          0     -                     eco11.rst
+eco9      277bb30+  GDS (ECO variant)     +10.8      0           +2.8 ps (FF)           -          0     -                     eco11.rst
+eco10     277bb30+  GDS (ECO variant)     +13.8      0           +3.2 ps (FF)           -          0     -                     eco11.rst
+eco11     277bb30+  GDS (ECO variant)     +11.7      0           +2.7 ps (FF)           -          0     19,786 um2, 56.4%     eco11.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
-A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. cts5a to
+A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
+figures are the ECO's extraction of it; eco8 to eco10 give the ECO's own check (eco8 its trim step's), eco11 sign-off's
+(run signoff9). eco9 to eco11 ran the ECO scripts committed in cc43d55 and the change of 049e0d7 as their record
+says. cts5a to
 cts5c ran the trial hooks on route4's placement; cts5d and route5 ran on the RTL of 169c760 with the flow committed in
 e59e4c3, route5 from synthesis; eco5 sourced ``flow/eco_slew.tcl``, committed with its record. cts5a and cts5c give
 setup before repair; route5's figures are sign-off's (run signoff3) and eco5's those of its repair step. WNS and TNS
@@ -67,4 +75,16 @@ signoff6    47798de   make signoff on a clean clone: SIGNOFF PASS,    eco7.rst
                       own checks fail only on the visit bound
 ci9         2822e92   make ci on a clean clone, 8 threads: pass,      this table
                       coverage 100/100, mutants 28/30 and 18/20
+visit1      277bb30   make visit-bound on the RTL: pass, largest gap  eco11.rst
+                      195 cycles (workload), 0 passes of a context
+                      that can age; fault walk_pass caught
+signoff7    277bb30+  signoff run --record on eco9, stopped after ir: eco11.rst
+                      electrical fails on scan_out[2] (no buffer)
+ci10        b5ffe9e   make ci on a clean clone, 8 threads: pass,      this table
+                      11 minutes
+signoff8    277bb30+  signoff run --record on eco10: structure, equiv eco11.rst
+                      and rtl fail on two port nets; scan-sim fails
+                      the same two chains
+signoff9    b5ffe9e+  signoff run --record on eco11: SIGNOFF PASS,    eco11.rst
+                      28 passed; own checks and make handoff pass
 =========== ========= =============================================== =========================

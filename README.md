@@ -7,58 +7,65 @@ or returns their buffer handles. It runs at 1.2 GHz in ASAP7, flat, with ten SRA
 IEEE 1149.1 TAP, and 16 scan chains. The specification is in `doc/` (start at `doc/index.rst`; ports, words, rules and
 registers are in `doc/interface.rst`).
 
-![routed layout, run eco7](runs/eco7_routed.png)
+![routed layout, run eco11](runs/eco11_routed.png)
 
-Routed layout of run eco7, the ECO database that sign-off judges: macros grey, standard cells coloured by unit (context
+Routed layout of run eco11, the ECO database that sign-off judges: macros grey, standard cells coloured by unit (context
 pipeline red, hold queue blue, policy queue green, egress orange, registers pink, TAP and BIST cyan), clock, repair and
 hold buffers dark grey, taps light grey; fill and decap are left out.
 
-`signoff run` gives **SIGNOFF PASS** for `vru` on the ECO database of run eco7 (run signoff5, commit 47798de, RTL of
-169c760). Every mode meets setup and hold at SS, TT and FF (+6.4 ps setup at SS, +4.5 ps hold at FF), no pin breaks a
-slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.74%. The project's own checks
-pass too, the clock skews among them (core_clk 24.5 ps at SS against 25), except one: the age walker's visit bound
-(1,312 cycles against 1,024 in the minimum-fragment workload, design review I1), which is listed in `signoff/pending`
-with its cause. So `make signoff` ends with a failure, and release 1.0 is not made. A `make signoff` from a clean
-checkout of 47798de (run signoff6, 1 h 53 min) repeated the layout and every figure exactly, with SIGNOFF PASS and the
-same own checks. The RTL was frozen at f2e0c09 and changed once since, in 169c760 (specification, section RTL freeze).
+`signoff run` gives **SIGNOFF PASS** for `vru` on the ECO database of run eco11 (run signoff9, configuration of b5ffe9e and
+ECO scripts of 049e0d7, RTL of 277bb30). Every mode meets setup and hold at SS, TT and FF (+11.7 ps setup at SS, +2.7 ps hold at FF), no pin breaks a
+slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.81%. The project's own checks
+pass too (`make own-checks`): the clock skews (core_clk 21.7 ps at SS and 24.1 ps at FF against 25), scan shift through
+all 16 chains, the four-state reset check, every targets line, and the age walker's visit bound, which the candidate
+map of 277bb30 brought from 1,312 to 195 cycles in the minimum-fragment workload (design review I1). A known weakness
+remains open: under full load with most contexts able to age, the walk is again limited to one edge in four (design
+review I5, from a cycle model; no bench run has such a flood). The RTL was frozen at f2e0c09 and changed twice since,
+in 169c760 and 277bb30 (specification, section RTL freeze).
+
+These figures come from the flow run step by step in the working folder (route7, then the ECO and sign-off steps of
+make signoff run one by one, see `runs/eco11.rst`), not yet from one `make signoff` on a clean checkout of the release
+commit, so release 1.0 is not made.
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Run records are in `runs/` (`runs/runs.rst` has the table).
-Runs route6, eco7 and signoff4 to signoff6 ran on the RTL of 169c760; their record is `runs/eco7.rst`. route6 and eco7
-ran the flow of 2e277a2 with detailed route restarted on 14 threads, which is what `make finish` of 47798de does.
-signoff4 (`--record`) read the configuration of 2e277a2, and signoff5 that of 47798de, which differs from it only in the
-pending list and runs/signoff.csv. signoff6 repeated all of it from a clean checkout of 47798de.
+Runs route7, eco8 to eco11 and signoff7 to signoff9 ran on the RTL of 277bb30; their record is `runs/eco11.rst`. route7
+is the flow of 47798de (`make finish` inside `make signoff`); eco11 is the ECO of 049e0d7 run step by step on route7's
+database (`make eco-repair eco-route eco-trim eco-finish`, then `make eco-check`); signoff9 is `signoff run --record` on
+it with the configuration of b5ffe9e, beside the BIST power run, `make own-checks` and `make handoff` on the same
+database. Figures of earlier layouts (eco7, signoff5 and signoff6, RTL of 169c760) are in `runs/eco7.rst`.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| throughput, `bench_slot_cycles` | at most 2.0 | 1.999 | 47798de, signoff5 | met |
-| latency, `bench_latency_cycles` | at most 8 cycles | 6 | 47798de, signoff5 | met |
-| testbench runs on the RTL | all pass | 12 of 12 | 47798de, signoff5 | met |
-| testbench runs on both netlists (`gatesim`), BIST of all ten macros among them | all pass | 24 of 24 | 47798de, signoff5 | met |
-| coverage of lines and branches | 90% | 100% and 100% (one exclusion, with its reason) | 47798de, signoff5 | met |
-| mutants, all modules and control logic | 85% and 70% | 93.3% and 90% | 47798de, signoff5 | met |
-| equivalence and RTL match, structure, crossings | pass | pass | 47798de, signoff5 | met |
-| setup in all four modes at SS, TT, FF | no negative slack | +6.4 ps at SS (`u_ctx.res_covered[1]`) | 47798de, signoff5 | met |
-| hold in all four modes at SS, TT, FF | no negative slack | +4.5 ps at FF | 47798de, signoff5 | met |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 0.299 ns against 0.32 at SS | 47798de, signoff5 | met |
-| clock slew | 60 ps | 49.1 ps at TT | 47798de, signoff5 | met |
-| port registers near the clock's mean | 5% of the period (41.65 ps) | 13.1 ps | 47798de, signoff5 | met |
-| clock skew (compute-stage budget) | 25 ps | core_clk 24.5 ps, ctrl_clk 18.6 ps, tck 9.3 ps (SS); 21.7, 20.0, 6.5 ps (FF) | 47798de, eco7, `make targets` | met |
-| clock insertion delay | not given | core_clk 351 to 376 ps, ctrl_clk 343 to 362 ps, tck 124 to 133 ps (SS) | 47798de, eco7, `make targets` | reported |
-| placed instances | about 50,000 | 52,809 | 47798de, signoff5 | met |
-| die area (outline frozen at f2e0c09) | 35,900 to 35,950 um2 | 35,932.6 um2 | 47798de, signoff5 | met |
-| utilization at synthesis | 52% | 52.0% (core 229.39 x 152.82 um) | 47798de, eco7, `make targets` | met |
-| SLVT share | at most 28% of cells | 6.8% | 47798de, eco7, `make targets` | met |
-| scan chains | 16, lengths within 2% | 16 chains of 406 to 407 flops (0.25%) | 47798de, eco7, `make targets` | met |
-| lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | 47798de, eco7, `make targets` | met |
-| scan shift through every chain, final netlist | pass | pass, 16 chains | 47798de, eco7 (`make scan-sim`) | met |
-| no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | 47798de, eco7 (`make xcheck`) | met |
-| age walker visit bound (white-box bench) | 1,024 cycles | 1,312 cycles in the minimum-fragment workload | 47798de, eco7 (`make visit-bound`), again in signoff6 | not met |
-| power, heavier workload | estimate about 50 mW | 65.0 mW minimum-fragment workload, 60.1 mW BIST | 47798de, signoff5 (workload); 2e277a2, BIST run beside signoff4; both again in signoff6 | reported |
-| static IR drop at the simulated power | at most 2.4% | 0.70% VDD, 0.74% VSS (workload); 0.69%, 0.70% (BIST) | 47798de, signoff5 (workload); 2e277a2, BIST run beside signoff4 (`make ir-report`) | met |
-| routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 47798de, signoff5 | met |
-| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | 47798de, eco7 (`make handoff`) | met |
+| throughput, `bench_slot_cycles` | at most 2.0 | 1.999 | 049e0d7, signoff9 | met |
+| latency, `bench_latency_cycles` | at most 8 cycles | 6 | 049e0d7, signoff9 | met |
+| testbench runs on the RTL | all pass | 12 of 12 | 049e0d7, signoff9 | met |
+| testbench runs on both netlists (`gatesim`), BIST of all ten macros among them | all pass | 24 of 24 | 049e0d7, signoff9 | met |
+| coverage of lines and branches | 90% | 100% and 100% (898 lines, 486 branches; one exclusion, with its reason) | 049e0d7, signoff9 | met |
+| mutants, all modules and control logic | 85% and 70% | 93.3% and 90% | 049e0d7, signoff9 | met |
+| equivalence and RTL match, structure, crossings | pass | pass | 049e0d7, signoff9 | met |
+| setup in all four modes at SS, TT, FF | no negative slack | +11.7 ps at SS (`u_ctx.res_covered[0]`) | 049e0d7, signoff9 | met |
+| hold in all four modes at SS, TT, FF | no negative slack | +2.7 ps at FF | 049e0d7, signoff9 | met |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 0.315 ns against 0.32 at SS | 049e0d7, signoff9 | met |
+| clock slew | 60 ps | 57.9 ps at TT | 049e0d7, signoff9 | met |
+| port registers near the clock's mean | 5% of the period (41.65 ps) | 13.9 ps | 049e0d7, signoff9 | met |
+| clock skew (compute-stage budget) | 25 ps | core_clk 21.7 ps, ctrl_clk 19.1 ps, tck 14.8 ps (SS); 24.1, 17.3, 10.7 ps (FF) | 049e0d7, eco11, `make targets` | met |
+| clock insertion delay | not given | core_clk 356 to 378 ps, ctrl_clk 358 to 377 ps, tck 114 to 129 ps (SS) | 049e0d7, eco11, `make targets` | reported |
+| placed instances | about 50,000 | 54,914 | 049e0d7, signoff9 | met |
+| die area (outline frozen at f2e0c09) | 35,900 to 35,950 um2 | 35,932.6 um2 | 049e0d7, signoff9 | met |
+| utilization at synthesis | 52% | 52.6% (core 229.39 x 152.82 um) | 049e0d7, eco11, `make targets` | met |
+| SLVT share | at most 28% of cells | 6.8% | 049e0d7, eco11, `make targets` | met |
+| scan chains | 16, lengths within 2% | 16 chains of 424 to 425 flops (0.24%) | 049e0d7, eco11, `make targets` | met |
+| lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | 049e0d7, eco11, `make targets` | met |
+| scan shift through every chain, final netlist | pass | pass, 16 chains | 049e0d7, eco11 (`make scan-sim`) | met |
+| no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | 049e0d7, eco11 (`make xcheck`) | met |
+| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload; not kept under a full-load flood of contexts that can age, by a cycle model (design review I5) | 049e0d7, eco11 (`make visit-bound`) | met in every bench run; I5 open |
+| power, heavier workload | estimate about 50 mW | 66.2 mW minimum-fragment workload, 61.3 mW BIST | 049e0d7, signoff9; BIST run beside it | reported |
+| static IR drop at the simulated power | at most 2.4% | 0.71% VDD, 0.81% VSS (workload); 0.69%, 0.76% (BIST) | 049e0d7, signoff9; BIST run beside it (`make ir-report`) | met |
+| routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 049e0d7, signoff9 | met |
+| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | 049e0d7, eco11 (`make handoff`) | met |
+| `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | not run on this layout | - | open |
 
 ## Closed and open
 
@@ -71,14 +78,19 @@ the leaf level and the core_clk leaves balanced after the tree; the ECO stage on
 leaf balancing, repairs in every mode and corner on extracted parasitics, a full detailed route along kept guides, a
 threshold-voltage trim of the clock leaves that keeps every margin); the sign-off configuration of every check; the
 hand-off views (`make handoff`) with their own checks; the project's own checks (scan shift, four-state reset check,
-targets from the database, the walker's visit bound), each seen to fail on a bad input.
+targets from the database, the walker's visit bound and its check of passed sets), each seen to fail on a bad input;
+the age walker's candidate map (design review I1 closed, 1,312 to 195 cycles); the ECO's balancing of ctrl_clk, its
+trim of both trees without the lockup latch, and its port buffers.
 
 Open:
-- design review row I1, the walker's visit bound: 1,312 against 1,024 cycles at full load, where each walk gets about one
-  edge in four (listed in `signoff/pending`). A fix needs walker edges that the single-port state macros do not have, so
-  it is an RTL change with a new layout; one attempt so far (the way preference of 169c760, 7,998 to 1,312 cycles);
+- `make signoff` from a clean checkout has not been run on this layout; its steps ran one by one in the working folder
+  (see `runs/eco11.rst`). Until it has, and its figures match this table, release 1.0 is not made and no tag is set;
+- design review row I5: under full load with most contexts able to age (a flood of datagrams that never send a first
+  fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound, up to 1,188 cycles in a
+  cycle model (`model/walk_model.py`); no bench run has such a flood. The gap stays within a third of the shortest epoch;
 - design review row I4: surviving mutants, each argued in `tb/README.rst`;
-- release 1.0 is not made, since `make signoff` fails on the visit bound.
+- thin margins on eco11: hold +2.7 ps at FF (the ECO's route used 7.6 of its 8 ps hold margin), clock slew 57.9 of 60
+  ps at TT, core_clk skew 24.1 of 25 ps at FF.
 
 ## Running
 
@@ -91,7 +103,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage, in `build/flow` |
-| `make eco` | the ECO stage on the routed database, as the flow variant `eco`, with its check of every mode and corner against the routed block (52 minutes on 14 threads) |
+| `make eco` | the ECO stage on the routed database, as the flow variant `eco`, with its check of every mode and corner against the routed block (about 45 minutes on 14 threads) |
 | `make handoff` | the hand-off views and their own checks, into `build/handoff` |
 | `make finish` | the flow to the final database, netlist, SPEF and GDS: 8 threads to global route, 14 for detailed route (`FLOW_CORES`, `FLOW_ROUTE_CORES`), about 65 minutes |
 | `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); fails if any of them fails |
@@ -101,6 +113,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make model` | the two Murphi models |
 | `tb/run_bench.sh` | the bench alone in Verilator; `--faults` builds the deliberate-fault version |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+| `python3 model/walk_model.py` | the cycle model of the age walk at full load (design review I5) |
 | `openroad -no_init -python scripts/layout_png.py ODB PNG` | the layout picture |
 | `python3 scripts/worst_paths.py build/signoff/vru OUT [RUN]` | the worst setup and hold path of each mode from a sign-off run |
 
