@@ -87,4 +87,6 @@ signoff8    277bb30+  signoff run --record on eco10: structure, equiv eco11.rst
                       the same two chains
 signoff9    b5ffe9e+  signoff run --record on eco11: SIGNOFF PASS,    eco11.rst
                       28 passed; own checks and make handoff pass
+ci11        d7a4ae2   make ci on a clean clone, 8 threads: pass,      this table
+                      9 minutes
 =========== ========= =============================================== =========================
