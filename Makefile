@@ -56,7 +56,7 @@ SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
 # and the simulation shifts through the netlist in this order
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: scan-sim xcheck visit-bound ir-report targets own-checks
+.PHONY: scan-sim xcheck visit-bound visit-flood ir-report targets own-checks
 
 scan-sim:
 	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_CHAINS)
@@ -73,6 +73,11 @@ ir-report:
 # the age walker's visit bound, a white-box bench build on the RTL
 visit-bound:
 	tb/run_bench.sh --whitebox
+
+# the same bound under a flood of contexts that can age (design review I5); it fails, and is
+# listed as open rather than counted among the own checks
+visit-flood:
+	tb/run_bench.sh --whitebox flood
 
 # the specification's targets that signoff does not measure, on one database
 TARGETS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb

@@ -190,12 +190,15 @@ when its named run passes, and the status of each run is in the README.
    * - I5
      - The candidate map spares only the reads of pairs with no context that can age. Under full load with most
        contexts able to age, as in a flood of datagrams that never send a first fragment, every pair stays marked and
-       each walk is again limited to one edge in four. A cycle model of the walk at full load (``model/walk_model.py``,
-       100,000 cycles, seeds 1 to 3) keeps the 1,024-cycle bound with up to 128 such contexts in each way, exceeds it
-       from about 160, and gives a largest gap of 1,188 cycles with all 256. The gap stays within a third of the
+       each walk is again limited to one edge in four. The white-box run ``+test=flood`` fills all 512 contexts with
+       such datagrams and then sends fragments of the dropped ones back to back. Its largest gap is 1,158 cycles in
+       way 0 and 1,096 in way 1, with 968 and 528 gaps over the 1,024-cycle bound in 9,877 cycles (run flood1). A
+       cycle model of the walk (``model/walk_model.py``, 100,000 cycles, seeds 1 to 3) agrees: it keeps the bound with
+       up to 128 such contexts in each way and gives 1,188 cycles with all 256. The gap stays within a third of the
        shortest epoch (4,096 cycles), so the 5-bit age cannot wrap unseen, and fragment slots still reclaim stale ways
        of their own set in place.
      - moderate
      - Open. Keeping the bound there needs more read edges on the state words than two single-port macros give at full
-       load. No bench run has such a flood at full load; the figures are the model's.
-     - none; the model is not the RTL
+       load, or a walk that counts the slots' own lookup reads of a set as visits. Neither is built.
+     - ``make visit-flood`` (white-box bench build, ``+test=flood``) fails on the bound and is listed as open; at the
+       ports the same run passes

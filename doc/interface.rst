@@ -319,9 +319,10 @@ every 1,024 cycles. A context that can age is checked by reading its state word.
 waiting for its verdict) may instead be checked through a candidate map in flops, which the walker keeps for every pair
 of sets of a way and which is never clear while the pair holds a context that can age. Allocation prefers way 0 in even
 sets and way 1 in odd sets, which spreads the slots' writes over both ways. Under full load every slot still writes one
-way, so each walk gets about one edge in four for its reads. The bound is kept in every bench run (largest gap 195 cycles
-in the minimum-fragment workload), but not under full load when most contexts can age, as in a flood of datagrams that
-never send their first fragment; the gap then stays well within the shortest epoch of 4,096 cycles (design review, I5).
+way, so each walk gets about one edge in four for its reads. The bound is kept in the minimum-fragment workload (largest
+gap 195 cycles), but not under full load when most contexts can age. In a flood of datagrams that never send their first
+fragment the largest gap is 1,158 cycles, which is still well within the shortest epoch of 4,096 cycles (design review,
+I5).
 
 Throughput and latency
 ----------------------

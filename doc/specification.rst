@@ -516,7 +516,8 @@ With the map, the walk reads only pairs that hold a candidate or held one since 
 minimum-fragment workload at most a few contexts are candidates at once, because a datagram's context waits for its
 verdict from its first fragment on and is freed by the verdict or the last fragment, and the largest gap between visits
 fell to 195 cycles (``make visit-bound``). Under full load with many candidates, as in a flood of datagrams that never
-send a first fragment, every pair is marked and the walk is again limited to about one edge in four (design review I5).
+send a first fragment, every pair is marked and the walk is again limited to about one edge in four. The white-box
+flood run then measures a largest gap of 1,158 cycles (``make visit-flood``, design review I5).
 
 BIST and test
 -------------

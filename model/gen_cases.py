@@ -1183,6 +1183,42 @@ def build_random(case):
     case.end()
 
 
+# flood: datagrams that never send their first fragment fill every way of every set, then fragments
+# of the dropped ones keep every slot writing one way (design review I5; a white-box run only)
+
+def build_flood(case, churn=3600):
+    places = [(s, k) for s in range(256) for k in range(2)]
+    case.rng.shuffle(places)
+    datagrams = []
+    for set_index, _ in places:
+        datagram = case.datagram(set_index=set_index)
+        case.send(datagram, 128, 8, 1)
+        datagrams.append(datagram)
+    case.sync()
+    case.axi_read(vm.REG_STATUS)
+    case.ctrl_wait()
+    # Each held list of one fragment takes one entry of each bank, so the first 193 stay pending and
+    # hold their fragment, and the rest are dropped by the reserve of 64 to deny with nothing held.
+    # Only the dropped ones get more fragments: a deny context frees them without a drain, so the
+    # pool never changes and no outcome depends on when a drain returns its entries.
+    dropped = datagrams[193:]
+    granule = {datagram.number: 2 for datagram in dropped}
+    for _ in range(churn):
+        datagram = case.rng.choice(dropped)
+        case.send(datagram, 128 * granule[datagram.number], 8, 1)
+        granule[datagram.number] += 1
+    case.check_counters()
+    # the pending ones get their first fragments and verdicts in groups that the pool can hold
+    pending = datagrams[:193]
+    for group in range(0, len(pending), 24):
+        first_index = case.next_index
+        for datagram in pending[group:group + 24]:
+            case.send(datagram, 0, 8, 1)
+        case.auto_verdicts(first_index, case.next_index - 1)
+    case.check_counters()
+    case.end()
+
+
 BUILDERS = {
     "workload": build_workload,
     "latency": build_latency,
@@ -1196,6 +1232,7 @@ BUILDERS = {
     "bist_traffic": build_bist_traffic,
     "coverage_rules": build_coverage_rules,
     "random": build_random,
+    "flood": build_flood,
 }
 
 

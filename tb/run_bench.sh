@@ -23,7 +23,8 @@ result() {
 # The walker's visit bound is checked inside the block, so only on the RTL and in a build of its own.
 if [ "$mode" = "--whitebox" ]; then
   status=0
-  for test in workload random latency resets bist_all; do
+  tests=${2:-workload random latency resets bist_all}
+  for test in $tests; do
     timeout 60 "$out/obj/vru_tb" +test=$test +period_ns=0.833 > "$out/$test.log" 2>&1
     last=$(result "$out/$test.log")
     printf "%-16s %s %s\n" "$test" "$last" "$(grep -h '^walker' "$out/$test.log" | tr '\n' ' ')"
