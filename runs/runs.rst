@@ -89,4 +89,6 @@ signoff9    b5ffe9e+  signoff run --record on eco11: SIGNOFF PASS,    eco11.rst
                       28 passed; own checks and make handoff pass
 ci11        d7a4ae2   make ci on a clean clone, 8 threads: pass,      this table
                       9 minutes
+flood1      65e62ff   make visit-flood on the RTL: fails, largest     flood1.rst
+                      gaps 1,158 and 1,096 cycles against 1,024
 =========== ========= =============================================== =========================

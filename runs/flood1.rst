@@ -1,0 +1,23 @@
+flood1: the walker's visit bound under a flood
+==============================================
+
+Commit 65e62ff, ``make visit-flood`` (Verilator, white-box bench build on the RTL). The run ``+test=flood``
+takes all 512 contexts with datagrams that send one fragment at offset 128 bytes and never their first.
+The first 193 hold their fragment, and the hold pool's reserve drops the other 319 to deny. Then 3,600
+fragments of the dropped datagrams follow back to back, so every slot writes one way of its set.
+
+::
+
+  BENCH ERROR t=2200000 cycle=2637 test=flood: walker: way 1 set 7 read 1026 cycles after its last read (cycle 1611), limit 1024
+  BENCH ERROR t=2224000 cycle=2665 test=flood: walker: way 0 set 7 read 1034 cycles after its last read (cycle 1631), limit 1024
+  walker way 0: 3080 reads and 238 sets passed in 9877 cycles with enable high (rises 1), largest gap 1158 cycles, 968 gaps over 1024, 0 passes of a context that can age
+  walker way 1: 3131 reads and 258 sets passed in 9877 cycles with enable high (rises 1), largest gap 1096 cycles, 528 gaps over 1024, 0 passes of a context that can age
+
+Every pair holds a context that can age, so the candidate map spares no read, and each walk reads only on
+the edges that the slot's write leaves to its way, about one in four. A round of 256 reads then averages
+about 1,024 cycles, and the random choice of the written way spreads it to 1,158. The cycle model of the
+walk (``model/walk_model.py``) gives 1,188 cycles with all 256 contexts of each way able to age, so model
+and RTL agree. At the ports the same run passes (4,305 fragments, 386 egress, 3,919 freed, 193 requests).
+
+The gap stays within a third of the shortest epoch (4,096 cycles), so no age wraps unseen. The bound is
+the interface specification's (section Aging), and the miss stays open as design review row I5.

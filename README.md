@@ -19,13 +19,15 @@ slew, capacitance or clock-slew limit, the layout checks pass and the static dro
 pass too (`make own-checks`): the clock skews (core_clk 21.7 ps at SS and 24.1 ps at FF against 25), scan shift through
 all 16 chains, the four-state reset check, every targets line, and the age walker's visit bound, which the candidate
 map of 277bb30 brought from 1,312 to 195 cycles in the minimum-fragment workload (design review I1). A known weakness
-remains open: under full load with most contexts able to age, the walk is again limited to one edge in four (design
-review I5, from a cycle model; no bench run has such a flood). The RTL was frozen at f2e0c09 and changed twice since,
-in 169c760 and 277bb30 (specification, section RTL freeze).
+remains open: under full load with most contexts able to age, the walk is again limited to one edge in four, and the
+white-box flood run measures a largest gap of 1,158 cycles against the 1,024-cycle bound (design review I5, `make
+visit-flood`, run flood1). The RTL was frozen at f2e0c09 and changed twice since, in 169c760 and 277bb30
+(specification, section RTL freeze).
 
-These figures come from the flow run step by step in the working folder (route7, then the ECO and sign-off steps of
-make signoff run one by one, see `runs/eco11.rst`), not yet from one `make signoff` on a clean checkout of the release
-commit, so release 1.0 is not made.
+This commit is the candidate for release 1.0. The figures below come from the flow run step by step in the working
+folder (route7, then the ECO and sign-off steps of make signoff run one by one, see `runs/eco11.rst`). The release is
+made when one `make signoff` from a clean checkout of this commit gives the same figures, and the tag v1.0 then marks
+this commit.
 
 ## Targets and results
 
@@ -60,12 +62,12 @@ database. Figures of earlier layouts (eco7, signoff5 and signoff6, RTL of 169c76
 | lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | 049e0d7, eco11, `make targets` | met |
 | scan shift through every chain, final netlist | pass | pass, 16 chains | 049e0d7, eco11 (`make scan-sim`) | met |
 | no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | 049e0d7, eco11 (`make xcheck`) | met |
-| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload; not kept under a full-load flood of contexts that can age, by a cycle model (design review I5) | 049e0d7, eco11 (`make visit-bound`) | met in every bench run; I5 open |
+| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload (`make visit-bound`); 1,158 cycles in the flood run of contexts that can age (`make visit-flood`, design review I5) | 049e0d7, eco11; 65e62ff, flood1 | met in every sign-off run; missed under a flood (I5 open) |
 | power, heavier workload | estimate about 50 mW | 66.2 mW minimum-fragment workload, 61.3 mW BIST | 049e0d7, signoff9; BIST run beside it | reported |
 | static IR drop at the simulated power | at most 2.4% | 0.71% VDD, 0.81% VSS (workload); 0.69%, 0.76% (BIST) | 049e0d7, signoff9; BIST run beside it (`make ir-report`) | met |
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 049e0d7, signoff9 | met |
 | hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | 049e0d7, eco11 (`make handoff`) | met |
-| `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | not run on this layout | - | open |
+| `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | to be run on this commit (run signoff10) | - | open |
 
 ## Closed and open
 
@@ -83,11 +85,13 @@ the age walker's candidate map (design review I1 closed, 1,312 to 195 cycles); t
 trim of both trees without the lockup latch, and its port buffers.
 
 Open:
-- `make signoff` from a clean checkout has not been run on this layout; its steps ran one by one in the working folder
-  (see `runs/eco11.rst`). Until it has, and its figures match this table, release 1.0 is not made and no tag is set;
+- `make signoff` from a clean checkout has not yet been run on this layout; its steps ran one by one in the working
+  folder (see `runs/eco11.rst`). Until it has run on this commit and its figures match this table, release 1.0 is not
+  made and no tag is set;
 - design review row I5: under full load with most contexts able to age (a flood of datagrams that never send a first
-  fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound, up to 1,188 cycles in a
-  cycle model (`model/walk_model.py`); no bench run has such a flood. The gap stays within a third of the shortest epoch;
+  fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
+  (`make visit-flood`, run flood1) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
+  model (`model/walk_model.py`) gives up to 1,188. The gap stays within a third of the shortest epoch;
 - design review row I4: surviving mutants, each argued in `tb/README.rst`;
 - thin margins on eco11: hold +2.7 ps at FF (the ECO's route used 7.6 of its 8 ps hold margin), clock slew 57.9 of 60
   ps at TT, core_clk skew 24.1 of 25 ps at FF.
@@ -109,6 +113,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); fails if any of them fails |
 | `make scan-sim`, `make xcheck`, `make targets` | the own checks on the final netlist and database: scan shift through all chains, the four-state reset check, and the targets that `signoff` does not measure |
 | `make visit-bound` | the age walker's visit bound in a white-box bench build (`tb/run_bench.sh --whitebox`) |
+| `make visit-flood` | the same bound under a flood of contexts that can age (`+test=flood`); fails today, design review I5 |
 | `make ir-report` | the worst drop of each rail in the workload and BIST sign-off runs |
 | `make model` | the two Murphi models |
 | `tb/run_bench.sh` | the bench alone in Verilator; `--faults` builds the deliberate-fault version |
