@@ -263,3 +263,28 @@ static drop, workload               0.74% (VSS)    0.81% (VSS)    2.4%
 placed instances                    52,809         54,914         about 50,000
 walker visit bound (workload)       1,312          195            1,024 cycles
 =================================== ============== ============== ==============
+
+signoff10, release1 and handoff1: the release commit from a clean checkout
+--------------------------------------------------------------------------
+
+Commit e96b274 was cloned into an empty folder, and ``make signoff`` ran there with an empty HOME (run signoff10,
+2 hours 12 minutes, exit 0). It rebuilt synthesis, the flow and the ECO, and its base and ECO netlists are
+byte-identical to route7's and eco11's. The sign-off run gave the figures of signoff9 again, and its record check
+passed against runs/signoff.csv:
+
+::
+
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_slot_cycles=1.999 bench_latency_cycles=6 synth_cells=46063 die_area_um2=35933 ... power_mw=66.197
+           period_ns=0.833 setup_slack_ns=0.011687 hold_slack_ns=0.002683 timed_endpoints=69302
+  SIGNOFF PASS vru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in that folder. The BIST power run gave 61.3 mW again, and ``make own-checks``
+passed with the eco11 figures (scan shift through 16 chains of 424 and 425 flops, the four-state reset check, every
+targets line with core_clk skew 21.7 and 24.1 ps, and the visit bound at 192 and 195 cycles). The worst setup and hold
+paths of each mode are those of runs/signoff9_paths.txt.
+
+``signoff run --release`` on that build, from the project's own folder where the lock can be compared (run release1),
+gave SIGNOFF PASS with 29 checks passed and nothing open (runs/release1_summary.txt). ``make handoff HANDOFF_JOBS=3`` in
+the clean folder (run handoff1) wrote every view and passed every check: 0 of 1,999 to 2,001 port checks of any of the
+16 Liberty models more than 2.0 ps from flat timing, and the LEF check. Commit e96b274 is tagged v1.0.

@@ -91,4 +91,11 @@ ci11        d7a4ae2   make ci on a clean clone, 8 threads: pass,      this table
                       9 minutes
 flood1      65e62ff   make visit-flood on the RTL: fails, largest     flood1.rst
                       gaps 1,158 and 1,096 cycles against 1,024
+signoff10   e96b274   make signoff on a clean clone: SIGNOFF PASS,    eco11.rst
+                      28 passed, figures and netlists of eco11; own
+                      checks pass
+release1    e96b274   signoff run --release on signoff10's build:     eco11.rst
+                      SIGNOFF PASS, 29 passed; tag v1.0
+handoff1    e96b274   make handoff on the clean clone: every view     eco11.rst
+                      and check passes
 =========== ========= =============================================== =========================

@@ -13,61 +13,63 @@ Routed layout of run eco11, the ECO database that sign-off judges: macros grey, 
 pipeline red, hold queue blue, policy queue green, egress orange, registers pink, TAP and BIST cyan), clock, repair and
 hold buffers dark grey, taps light grey; fill and decap are left out.
 
-`signoff run` gives **SIGNOFF PASS** for `vru` on the ECO database of run eco11 (run signoff9, configuration of b5ffe9e and
-ECO scripts of 049e0d7, RTL of 277bb30). Every mode meets setup and hold at SS, TT and FF (+11.7 ps setup at SS, +2.7 ps hold at FF), no pin breaks a
-slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.81%. The project's own checks
-pass too (`make own-checks`): the clock skews (core_clk 21.7 ps at SS and 24.1 ps at FF against 25), scan shift through
-all 16 chains, the four-state reset check, every targets line, and the age walker's visit bound, which the candidate
-map of 277bb30 brought from 1,312 to 195 cycles in the minimum-fragment workload (design review I1). A known weakness
-remains open: under full load with most contexts able to age, the walk is again limited to one edge in four, and the
-white-box flood run measures a largest gap of 1,158 cycles against the 1,024-cycle bound (design review I5, `make
-visit-flood`, run flood1). The RTL was frozen at f2e0c09 and changed twice since, in 169c760 and 277bb30
-(specification, section RTL freeze).
+**Release 1.0 is commit e96b274, tagged v1.0.** One `make signoff` from a clean checkout of it (run signoff10) rebuilt
+the flow and the ECO and gave **SIGNOFF PASS** for `vru`, with every own check passing, and `signoff run --release` on
+that build passed with nothing open (run release1). `make handoff` in the same checkout built every view and passed
+every check (run handoff1). Its layout is that of eco11, with byte-identical netlists. Every mode meets setup and hold
+at SS, TT and FF (+11.7 ps setup at SS, +2.7 ps hold at FF), no pin breaks a slew, capacitance or clock-slew limit, the
+layout checks pass and the static drop is 0.81%. The project's own checks pass too (`make own-checks`): the clock skews
+(core_clk 21.7 ps at SS and 24.1 ps at FF against 25), scan shift through all 16 chains, the four-state reset check,
+every targets line, and the age walker's visit bound, which the candidate map of 277bb30 brought from 1,312 to 195
+cycles in the minimum-fragment workload (design review I1). A known weakness remains open: under full load with most
+contexts able to age, the walk is again limited to one edge in four, and the white-box flood run measures a largest gap
+of 1,158 cycles against the 1,024-cycle bound (design review I5, `make visit-flood`, run flood1). The RTL was frozen at
+f2e0c09 and changed twice since, in 169c760 and 277bb30 (specification, section RTL freeze).
 
-This commit is the candidate for release 1.0. The figures below come from the flow run step by step in the working
-folder (route7, then the ECO and sign-off steps of make signoff run one by one, see `runs/eco11.rst`). The release is
-made when one `make signoff` from a clean checkout of this commit gives the same figures, and the tag v1.0 then marks
-this commit.
+The figures below are those of signoff10 on e96b274. They equal those of eco11 and signoff9, which ran step by step in
+the working folder before the release (`runs/eco11.rst`). Commits after v1.0 change no file that the flow or sign-off
+reads.
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Run records are in `runs/` (`runs/runs.rst` has the table).
-Runs route7, eco8 to eco11 and signoff7 to signoff9 ran on the RTL of 277bb30; their record is `runs/eco11.rst`. route7
-is the flow of 47798de (`make finish` inside `make signoff`); eco11 is the ECO of 049e0d7 run step by step on route7's
-database (`make eco-repair eco-route eco-trim eco-finish`, then `make eco-check`); signoff9 is `signoff run --record` on
-it with the configuration of b5ffe9e, beside the BIST power run, `make own-checks` and `make handoff` on the same
-database. Figures of earlier layouts (eco7, signoff5 and signoff6, RTL of 169c760) are in `runs/eco7.rst`.
+signoff10 is `make signoff` from a clean checkout of e96b274: the flow, the ECO, `signoff run` with every check, the BIST
+power run and `make own-checks`. release1 is `signoff run --release` on its build, and handoff1 is `make handoff` in
+the same checkout. Their record, with that of the runs that led to the layout (route7, eco8 to eco11, signoff7 to
+signoff9, RTL of 277bb30), is `runs/eco11.rst`. Figures of earlier layouts (eco7, signoff5 and signoff6, RTL of
+169c760) are in `runs/eco7.rst`.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| throughput, `bench_slot_cycles` | at most 2.0 | 1.999 | 049e0d7, signoff9 | met |
-| latency, `bench_latency_cycles` | at most 8 cycles | 6 | 049e0d7, signoff9 | met |
-| testbench runs on the RTL | all pass | 12 of 12 | 049e0d7, signoff9 | met |
-| testbench runs on both netlists (`gatesim`), BIST of all ten macros among them | all pass | 24 of 24 | 049e0d7, signoff9 | met |
-| coverage of lines and branches | 90% | 100% and 100% (898 lines, 486 branches; one exclusion, with its reason) | 049e0d7, signoff9 | met |
-| mutants, all modules and control logic | 85% and 70% | 93.3% and 90% | 049e0d7, signoff9 | met |
-| equivalence and RTL match, structure, crossings | pass | pass | 049e0d7, signoff9 | met |
-| setup in all four modes at SS, TT, FF | no negative slack | +11.7 ps at SS (`u_ctx.res_covered[0]`) | 049e0d7, signoff9 | met |
-| hold in all four modes at SS, TT, FF | no negative slack | +2.7 ps at FF | 049e0d7, signoff9 | met |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 0.315 ns against 0.32 at SS | 049e0d7, signoff9 | met |
-| clock slew | 60 ps | 57.9 ps at TT | 049e0d7, signoff9 | met |
-| port registers near the clock's mean | 5% of the period (41.65 ps) | 13.9 ps | 049e0d7, signoff9 | met |
-| clock skew (compute-stage budget) | 25 ps | core_clk 21.7 ps, ctrl_clk 19.1 ps, tck 14.8 ps (SS); 24.1, 17.3, 10.7 ps (FF) | 049e0d7, eco11, `make targets` | met |
-| clock insertion delay | not given | core_clk 356 to 378 ps, ctrl_clk 358 to 377 ps, tck 114 to 129 ps (SS) | 049e0d7, eco11, `make targets` | reported |
-| placed instances | about 50,000 | 54,914 | 049e0d7, signoff9 | met |
-| die area (outline frozen at f2e0c09) | 35,900 to 35,950 um2 | 35,932.6 um2 | 049e0d7, signoff9 | met |
-| utilization at synthesis | 52% | 52.6% (core 229.39 x 152.82 um) | 049e0d7, eco11, `make targets` | met |
-| SLVT share | at most 28% of cells | 6.8% | 049e0d7, eco11, `make targets` | met |
-| scan chains | 16, lengths within 2% | 16 chains of 424 to 425 flops (0.24%) | 049e0d7, eco11, `make targets` | met |
-| lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | 049e0d7, eco11, `make targets` | met |
-| scan shift through every chain, final netlist | pass | pass, 16 chains | 049e0d7, eco11 (`make scan-sim`) | met |
-| no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | 049e0d7, eco11 (`make xcheck`) | met |
-| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload (`make visit-bound`); 1,158 cycles in the flood run of contexts that can age (`make visit-flood`, design review I5) | 049e0d7, eco11; 65e62ff, flood1 | met in every sign-off run; missed under a flood (I5 open) |
-| power, heavier workload | estimate about 50 mW | 66.2 mW minimum-fragment workload, 61.3 mW BIST | 049e0d7, signoff9; BIST run beside it | reported |
-| static IR drop at the simulated power | at most 2.4% | 0.71% VDD, 0.81% VSS (workload); 0.69%, 0.76% (BIST) | 049e0d7, signoff9; BIST run beside it (`make ir-report`) | met |
-| routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 049e0d7, signoff9 | met |
-| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | 049e0d7, eco11 (`make handoff`) | met |
-| `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | to be run on this commit (run signoff10) | - | open |
+| throughput, `bench_slot_cycles` | at most 2.0 | 1.999 | e96b274, signoff10 | met |
+| latency, `bench_latency_cycles` | at most 8 cycles | 6 | e96b274, signoff10 | met |
+| testbench runs on the RTL | all pass | 12 of 12 | e96b274, signoff10 | met |
+| testbench runs on both netlists (`gatesim`), BIST of all ten macros among them | all pass | 24 of 24 | e96b274, signoff10 | met |
+| coverage of lines and branches | 90% | 100% and 100% (898 lines, 486 branches; one exclusion, with its reason) | e96b274, signoff10 | met |
+| mutants, all modules and control logic | 85% and 70% | 93.3% and 90% | e96b274, signoff10 | met |
+| equivalence and RTL match, structure, crossings | pass | pass | e96b274, signoff10 | met |
+| setup in all four modes at SS, TT, FF | no negative slack | +11.7 ps at SS (`u_ctx.res_covered[0]`) | e96b274, signoff10 | met |
+| hold in all four modes at SS, TT, FF | no negative slack | +2.7 ps at FF | e96b274, signoff10 | met |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 0.315 ns against 0.32 at SS | e96b274, signoff10 | met |
+| clock slew | 60 ps | 57.9 ps at TT | e96b274, signoff10 | met |
+| port registers near the clock's mean | 5% of the period (41.65 ps) | 13.9 ps | e96b274, signoff10 | met |
+| clock skew (compute-stage budget) | 25 ps | core_clk 21.7 ps, ctrl_clk 19.1 ps, tck 14.8 ps (SS); 24.1, 17.3, 10.7 ps (FF) | e96b274, signoff10 (`make targets`) | met |
+| clock insertion delay | not given | core_clk 356 to 378 ps, ctrl_clk 358 to 377 ps, tck 114 to 129 ps (SS) | e96b274, signoff10 (`make targets`) | reported |
+| placed instances | about 50,000 | 54,914 | e96b274, signoff10 | met |
+| die area (outline frozen at f2e0c09) | 35,900 to 35,950 um2 | 35,932.6 um2 | e96b274, signoff10 | met |
+| utilization at synthesis | 52% | 52.6% (core 229.39 x 152.82 um) | e96b274, signoff10 (`make targets`) | met |
+| SLVT share | at most 28% of cells | 6.8% | e96b274, signoff10 (`make targets`) | met |
+| scan chains | 16, lengths within 2% | 16 chains of 424 to 425 flops (0.24%) | e96b274, signoff10 (`make targets`) | met |
+| lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | e96b274, signoff10 (`make targets`) | met |
+| scan shift through every chain, final netlist | pass | pass, 16 chains | e96b274, signoff10 (`make scan-sim`) | met |
+| no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | e96b274, signoff10 (`make xcheck`) | met |
+| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload (`make visit-bound`); 1,158 cycles in the flood run of contexts that can age (`make visit-flood`, design review I5) | e96b274, signoff10; 65e62ff, flood1 | met in every sign-off run; missed under a flood (I5 open) |
+| power, heavier workload | estimate about 50 mW | 66.2 mW minimum-fragment workload, 61.3 mW BIST | e96b274, signoff10 | reported |
+| static IR drop at the simulated power | at most 2.4% | 0.71% VDD, 0.81% VSS (workload); 0.69%, 0.76% (BIST) | e96b274, signoff10 (`make ir-report`) | met |
+| routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | e96b274, signoff10 | met |
+| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing) | e96b274, handoff1 (`make handoff` in a clean checkout) | met |
+| `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | SIGNOFF PASS, 28 passed; every own check passes; the record check within 2% of `runs/signoff.csv` | e96b274, signoff10 | met |
+| release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 29 passed (lock compared) | e96b274, release1 | met |
 
 ## Closed and open
 
@@ -82,12 +84,11 @@ threshold-voltage trim of the clock leaves that keeps every margin); the sign-of
 hand-off views (`make handoff`) with their own checks; the project's own checks (scan shift, four-state reset check,
 targets from the database, the walker's visit bound and its check of passed sets), each seen to fail on a bad input;
 the age walker's candidate map (design review I1 closed, 1,312 to 195 cycles); the ECO's balancing of ctrl_clk, its
-trim of both trees without the lockup latch, and its port buffers.
+trim of both trees without the lockup latch, and its port buffers; the clean `make signoff` of e96b274 and release 1.0
+(tag v1.0), with both netlist simulations (scan shift through every chain, `make scan-sim`, and BIST of all ten macros
+with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist.
 
 Open:
-- `make signoff` from a clean checkout has not yet been run on this layout; its steps ran one by one in the working
-  folder (see `runs/eco11.rst`). Until it has run on this commit and its figures match this table, release 1.0 is not
-  made and no tag is set;
 - design review row I5: under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood1) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
