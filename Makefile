@@ -74,10 +74,10 @@ ir-report:
 visit-bound:
 	tb/run_bench.sh --whitebox
 
-# the same bound under a flood of contexts that can age (design review I5); it fails, and is
-# listed as open rather than counted among the own checks
+# the same bound under a flood of contexts that can age, and under fragments of one datagram back
+# to back (design review I5); both fail, and are listed as open rather than counted among the own checks
 visit-flood:
-	tb/run_bench.sh --whitebox flood
+	tb/run_bench.sh --whitebox "flood hammer"
 
 # the specification's targets that signoff does not measure, on one database
 TARGETS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb

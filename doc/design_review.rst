@@ -197,8 +197,17 @@ when its named run passes, and the status of each run is in the README.
        up to 128 such contexts in each way and gives 1,188 cycles with all 256. The gap stays within a third of the
        shortest epoch (4,096 cycles), so the 5-bit age cannot wrap unseen, and fragment slots still reclaim stale ways
        of their own set in place.
+
+       Worse, a stream of fragments of one datagram writes the way that holds it in every slot, so that way's walk
+       gets no free edge at all and stops at its next marked pair for as long as the stream lasts. The white-box run
+       ``+test=hammer`` sends 3,000 copies of one 8-byte fragment of a datagram in way 0 while 16 contexts that can age
+       sit in other sets of way 0. The walk of way 0 makes 88 reads in 6,495 cycles and its largest gap is 6,192
+       cycles, while way 1 keeps 195 (run flood2). The stream's length is the attacker's choice. Past 32 epochs the
+       5-bit age of an unvisited context wraps, so its eviction by the walk is put off by up to another 32 epochs,
+       though a fragment slot of its set still evicts it in place whenever it finds it stale.
      - moderate
      - Open. Keeping the bound there needs more read edges on the state words than two single-port macros give at full
-       load, or a walk that counts the slots' own lookup reads of a set as visits. Neither is built.
-     - ``make visit-flood`` (white-box bench build, ``+test=flood``) fails on the bound and is listed as open; at the
-       ports the same run passes
+       load. One fix is a slot withheld by the scheduler when a way's walk has waited too long for an edge, which costs
+       fragment slots only under such loads. It needs an RTL change and a new layout, and is not built.
+     - ``make visit-flood`` (white-box bench build, ``+test=flood`` and ``+test=hammer``) fails on the bound in both runs
+       and is listed as open; at the ports both runs pass

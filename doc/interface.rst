@@ -321,7 +321,8 @@ of sets of a way and which is never clear while the pair holds a context that ca
 sets and way 1 in odd sets, which spreads the slots' writes over both ways. Under full load every slot still writes one
 way, so each walk gets about one edge in four for its reads. The bound is kept in the minimum-fragment workload (largest
 gap 195 cycles), but not under full load when most contexts can age. In a flood of datagrams that never send their first
-fragment the largest gap is 1,158 cycles, which is still well within the shortest epoch of 4,096 cycles (design review,
+fragment the largest gap is 1,158 cycles, which is still well within the shortest epoch of 4,096 cycles. A stream of
+fragments of one datagram writes one way in every slot and stops that way's walk for as long as it lasts (design review,
 I5).
 
 Throughput and latency

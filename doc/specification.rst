@@ -517,7 +517,8 @@ minimum-fragment workload at most a few contexts are candidates at once, because
 verdict from its first fragment on and is freed by the verdict or the last fragment, and the largest gap between visits
 fell to 195 cycles (``make visit-bound``). Under full load with many candidates, as in a flood of datagrams that never
 send a first fragment, every pair is marked and the walk is again limited to about one edge in four. The white-box
-flood run then measures a largest gap of 1,158 cycles (``make visit-flood``, design review I5).
+flood run then measures a largest gap of 1,158 cycles. A stream of fragments of one datagram writes its way in every
+slot, and that way's walk stops until the stream ends (``make visit-flood``, design review I5).
 
 BIST and test
 -------------

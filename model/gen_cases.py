@@ -1219,6 +1219,29 @@ def build_flood(case, churn=3600):
     case.end()
 
 
+# hammer: fragments of one datagram back to back write one way in every slot, so that way's walk
+# gets no free edge (design review I5; a white-box run only)
+
+def build_hammer(case, repeats=3000):
+    sets = case.rng.sample(range(0, 256, 2), 17) + case.rng.sample(range(1, 256, 2), 16)
+    target = case.datagram(set_index=sets[0])
+    others = [case.datagram(set_index=s) for s in sets[1:]]
+    for datagram in others:
+        case.send(datagram, 128, 8, 1)
+    case.sync()
+    # Even sets take way 0 first. The ninth held fragment drops the datagram to deny, where every
+    # further copy is freed and still writes its state word.
+    for _ in range(repeats):
+        case.send(target, 128, 8, 1)
+    case.check_counters()
+    first_index = case.next_index
+    for datagram in others:
+        case.send(datagram, 0, 8, 1)
+    case.auto_verdicts(first_index, case.next_index - 1)
+    case.check_counters()
+    case.end()
+
+
 BUILDERS = {
     "workload": build_workload,
     "latency": build_latency,
@@ -1233,6 +1256,7 @@ BUILDERS = {
     "coverage_rules": build_coverage_rules,
     "random": build_random,
     "flood": build_flood,
+    "hammer": build_hammer,
 }
 
 
