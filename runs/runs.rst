@@ -89,7 +89,7 @@ signoff9    b5ffe9e+  signoff run --record on eco11: SIGNOFF PASS,    eco11.rst
                       28 passed; own checks and make handoff pass
 ci11        d7a4ae2   make ci on a clean clone, 8 threads: pass,      this table
                       9 minutes
-flood1      65e62ff   make visit-flood on the RTL: fails, largest     flood1.rst
+flood1      65e62ff   make visit-flood on the RTL: fails, largest     visit_flood.rst
                       gaps 1,158 and 1,096 cycles against 1,024
 signoff10   e96b274   make signoff on a clean clone: SIGNOFF PASS,    eco11.rst
                       28 passed, figures and netlists of eco11; own
@@ -98,4 +98,7 @@ release1    e96b274   signoff run --release on signoff10's build:     eco11.rst
                       SIGNOFF PASS, 29 passed; tag v1.0
 handoff1    e96b274   make handoff on the clean clone: every view     eco11.rst
                       and check passes
+flood2      464a125   make visit-flood with the hammer run: both      visit_flood.rst
+                      fail; way 0 stops under one datagram's stream
+                      (largest gap 6,192 cycles)
 =========== ========= =============================================== =========================

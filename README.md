@@ -23,12 +23,13 @@ layout checks pass and the static drop is 0.81%. The project's own checks pass t
 every targets line, and the age walker's visit bound, which the candidate map of 277bb30 brought from 1,312 to 195
 cycles in the minimum-fragment workload (design review I1). A known weakness remains open: under full load with most
 contexts able to age, the walk is again limited to one edge in four, and the white-box flood run measures a largest gap
-of 1,158 cycles against the 1,024-cycle bound (design review I5, `make visit-flood`, run flood1). The RTL was frozen at
-f2e0c09 and changed twice since, in 169c760 and 277bb30 (specification, section RTL freeze).
+of 1,158 cycles against the 1,024-cycle bound. A stream of fragments of one datagram stops the walk of its way for as
+long as it lasts (6,192 cycles in the hammer run; design review I5, `make visit-flood`, run flood2). The RTL was frozen
+at f2e0c09 and changed twice since, in 169c760 and 277bb30 (specification, section RTL freeze).
 
 The figures below are those of signoff10 on e96b274. They equal those of eco11 and signoff9, which ran step by step in
-the working folder before the release (`runs/eco11.rst`). Commits after v1.0 change no file that the flow or sign-off
-reads.
+the working folder before the release (`runs/eco11.rst`). Commits after v1.0 change nothing that the flow builds or
+that a sign-off check runs. They add the white-box runs flood and hammer of design review I5 and the release records.
 
 ## Targets and results
 
@@ -63,7 +64,7 @@ signoff9, RTL of 277bb30), is `runs/eco11.rst`. Figures of earlier layouts (eco7
 | lockup latch where a chain changes clock | DLLx1 at every change | 1 change, 1 DLLx1 | e96b274, signoff10 (`make targets`) | met |
 | scan shift through every chain, final netlist | pass | pass, 16 chains | e96b274, signoff10 (`make scan-sim`) | met |
 | no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | e96b274, signoff10 (`make xcheck`) | met |
-| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload (`make visit-bound`); 1,158 cycles in the flood run of contexts that can age (`make visit-flood`, design review I5) | e96b274, signoff10; 65e62ff, flood1 | met in every sign-off run; missed under a flood (I5 open) |
+| age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload (`make visit-bound`); 1,158 cycles in the flood run of contexts that can age and 6,192 in the hammer run of one datagram's stream (`make visit-flood`, design review I5) | e96b274, signoff10; 464a125, flood2 | met in every sign-off run; missed under both loads (I5 open) |
 | power, heavier workload | estimate about 50 mW | 66.2 mW minimum-fragment workload, 61.3 mW BIST | e96b274, signoff10 | reported |
 | static IR drop at the simulated power | at most 2.4% | 0.71% VDD, 0.81% VSS (workload); 0.69%, 0.76% (BIST) | e96b274, signoff10 (`make ir-report`) | met |
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | e96b274, signoff10 | met |
@@ -91,8 +92,11 @@ with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `ga
 Open:
 - design review row I5: under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
-  (`make visit-flood`, run flood1) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
-  model (`model/walk_model.py`) gives up to 1,188. The gap stays within a third of the shortest epoch;
+  (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
+  model (`model/walk_model.py`) gives up to 1,188. That gap stays within a third of the shortest epoch. Worse, a stream
+  of fragments of one datagram writes its way in every slot and stops that way's walk for as long as the stream lasts
+  (hammer run: 6,192 cycles in way 0, way 1 at 195); fragment slots still evict stale ways of their own set in place.
+  A slot withheld for a starved walk would fix both and needs an RTL change and a new layout;
 - design review row I4: surviving mutants, each argued in `tb/README.rst`;
 - thin margins on eco11: hold +2.7 ps at FF (the ECO's route used 7.6 of its 8 ps hold margin), clock slew 57.9 of 60
   ps at TT, core_clk skew 24.1 of 25 ps at FF.
@@ -114,7 +118,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); fails if any of them fails |
 | `make scan-sim`, `make xcheck`, `make targets` | the own checks on the final netlist and database: scan shift through all chains, the four-state reset check, and the targets that `signoff` does not measure |
 | `make visit-bound` | the age walker's visit bound in a white-box bench build (`tb/run_bench.sh --whitebox`) |
-| `make visit-flood` | the same bound under a flood of contexts that can age (`+test=flood`); fails today, design review I5 |
+| `make visit-flood` | the same bound under a flood of contexts that can age (`+test=flood`) and under one datagram's stream (`+test=hammer`); both fail today, design review I5 |
 | `make ir-report` | the worst drop of each rail in the workload and BIST sign-off runs |
 | `make model` | the two Murphi models |
 | `tb/run_bench.sh` | the bench alone in Verilator; `--faults` builds the deliberate-fault version |
