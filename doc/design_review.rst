@@ -207,7 +207,12 @@ when its named run passes, and the status of each run is in the README.
        though a fragment slot of its set still evicts it in place whenever it finds it stale.
      - moderate
      - Open. Keeping the bound there needs more read edges on the state words than two single-port macros give at full
-       load. One fix is a slot withheld by the scheduler when a way's walk has waited too long for an edge, which costs
-       fragment slots only under such loads. It needs an RTL change and a new layout, and is not built.
+       load. One fix is a slot withheld by the scheduler when a way's walk has waited a set number of cycles for an
+       edge. A withheld slot frees both edges of both ways, so the walk reads a whole pair in it. By estimate, not by
+       a run, keeping the 1,024-cycle bound under a stream needs a wait of about 5 cycles and costs about one slot in
+       four while the stream lasts, whereas a wait of 32 cycles costs about one slot in 17 and brings a round of the
+       walk to about 4,400 cycles, near the shortest epoch, and a wait of 256 cycles costs under 1% and keeps a round
+       to about 8 of the shortest epochs, so no age wraps unseen. The choice trades fragment rate under such loads
+       against the bound, needs an RTL change and a new layout, and is not made.
      - ``make visit-flood`` (white-box bench build, ``+test=flood`` and ``+test=hammer``) fails on the bound in both runs
        and is listed as open; at the ports both runs pass
