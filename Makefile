@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 THREADS ?= 8
 
-.PHONY: all ci bench mutants model early signoff clean
+.PHONY: all ci bench mutants model early signoff handoff-faults clean
 
 all: flow-ci
 
@@ -38,6 +38,10 @@ signoff: finish eco-db
 	signoff run signoff/vru.toml --only power,ir -D workload=test=bist_all --out build/signoff/bist_power -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# the hand-off checks on broken copies of the views in build/handoff, each of which must fail
+handoff-faults:
+	scripts/handoff_faults.sh
 
 # Murphi models, outside CI
 model:

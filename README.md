@@ -114,6 +114,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage, in `build/flow` |
 | `make eco` | the ECO stage on the routed database, as the flow variant `eco`, with its check of every mode and corner against the routed block (about 45 minutes on 14 threads) |
 | `make handoff` | the hand-off views and their own checks, into `build/handoff` |
+| `make handoff-faults` | the LEF and model checks on broken copies of those views (an M7 obstruction over the die, a pin moved off its edge, VDD on M6, a model without one port's arcs, the slow model against fast timing), each of which must fail, and on the views as built, which must pass |
 | `make finish` | the flow to the final database, netlist, SPEF and GDS: 8 threads to global route, 14 for detailed route (`FLOW_CORES`, `FLOW_ROUTE_CORES`), about 65 minutes |
 | `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); fails if any of them fails |
 | `make scan-sim`, `make xcheck`, `make targets` | the own checks on the final netlist and database: scan shift through all chains, the four-state reset check, and the targets that `signoff` does not measure |
