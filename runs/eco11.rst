@@ -288,3 +288,16 @@ paths of each mode are those of runs/signoff9_paths.txt.
 gave SIGNOFF PASS with 29 checks passed and nothing open (runs/release1_summary.txt). ``make handoff HANDOFF_JOBS=3`` in
 the clean folder (run handoff1) wrote every view and passed every check: 0 of 1,999 to 2,001 port checks of any of the
 16 Liberty models more than 2.0 ps from flat timing, and the LEF check. Commit e96b274 is tagged v1.0.
+
+``make handoff-faults`` on handoff1's views (commit 8c2e61d, run hfaults1, 32 seconds) ran the LEF and timing-model
+checks on the views as built, which passed, and on five broken copies, each of which failed with its own line:
+
+::
+
+  caught  lef_band: LEF FAIL free bands: 9 M7 shapes of the abstract reach into the 9 bands (limit 0), widest 0.0 0.0 231.565 155.173 ...
+  caught  lef_pin: LEF FAIL edges: 1 signal pins off the die edge, 0 on another edge than the floorplan's (limit 0): acl_req_data[0]
+  caught  lef_supply: LEF FAIL supply: VDD POWER with 63 shapes on M6, VSS GROUND with 65 shapes on M8/M9 (expected M8 and M9 only)
+  caught  model_arcs: MODEL FAIL func slow arcs: 2 port checks timed on one side only (limit 0), acl_req_valid setup (no arc in the model) ...
+  caught  model_corner: MODEL FAIL func fast slack: 1991 of 1999 port checks differ by more than 2.0 ps (limit 0), ...
+
+The scan description's own lines (``SCAN`` in its log) were not run on a broken database in this run.

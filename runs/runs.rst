@@ -101,4 +101,6 @@ handoff1    e96b274   make handoff on the clean clone: every view     eco11.rst
 flood2      464a125   make visit-flood with the hammer run: both      visit_flood.rst
                       fail; way 0 stops under one datagram's stream
                       (largest gap 6,192 cycles)
+hfaults1    8c2e61d   make handoff-faults on handoff1's views: the    eco11.rst
+                      views pass, five broken copies each fail
 =========== ========= =============================================== =========================
