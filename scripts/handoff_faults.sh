@@ -1,6 +1,7 @@
 #!/bin/bash
-# The hand-off checks on broken copies of the views of build/handoff: each copy must fail its check
-# with a FAIL line, and the views as built must pass.
+# The hand-off checks on broken copies of the views of build/handoff, and the scan description on a
+# copy of the database with one chain cut: each must fail its check with a FAIL line, and the views as
+# built must pass.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -140,5 +141,27 @@ expect fail model_arcs MODEL model_check func slow "$faults/model_arcs/vru_func_
 case_dir model_corner func_fast
 cp "$out/lib/vru_func_slow.lib" "$out/lib/vru_func_slow_early.lib" "$faults/model_corner/"
 expect fail model_corner MODEL model_check func fast "$faults/model_corner/vru_func_slow.lib" "$faults/model_corner"
+
+# scan description: chain 3 cut at its scan_in port
+cat > "$faults/cut_chain.py" <<'EOF_PY'
+import sys
+
+import odb
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+net = db.getChip().getBlock().findBTerm("scan_in[3]").getNet()
+for iterm in list(net.getITerms()):
+    iterm.disconnect()
+odb.write_db(db, sys.argv[2])
+EOF_PY
+timeout 600 openroad -no_init -exit -python "$faults/cut_chain.py" "$odb" "$faults/scan_cut.odb" \
+  > "$faults/scan_cut_write.log" 2>&1 || { echo "handoff-faults: cannot write the cut database"; status=1; }
+scan_description() {
+  timeout 900 openroad -no_init -exit -python scripts/scan_description.py "$1" "$2"
+}
+expect pass scan_as_built SCAN scan_description "$odb" "$faults/scan_as_built"
+expect fail scan_cut SCAN scan_description "$faults/scan_cut.odb" "$faults/scan_cut"
+rm -f "$faults/scan_cut.odb"
 
 exit $status
