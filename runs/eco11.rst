@@ -300,4 +300,7 @@ checks on the views as built, which passed, and on five broken copies, each of w
   caught  model_arcs: MODEL FAIL func slow arcs: 2 port checks timed on one side only (limit 0), acl_req_valid setup (no arc in the model) ...
   caught  model_corner: MODEL FAIL func fast slack: 1991 of 1999 port checks differ by more than 2.0 ps (limit 0), ...
 
-The scan description's own lines (``SCAN`` in its log) were not run on a broken database in this run.
+The scan description's own lines were not run on a broken database in hfaults1. In hfaults2 (commit 215ae5e, 41
+seconds) the same target also cut chain 3 at ``scan_in[3]`` in a copy of the database: the description passed on the
+database as built and failed on the copy (``SCAN FAIL chain 3: ends after 0 cells without reaching scan_out[3]``),
+and the other seven results were those of hfaults1.

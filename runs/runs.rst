@@ -103,4 +103,6 @@ flood2      464a125   make visit-flood with the hammer run: both      visit_floo
                       (largest gap 6,192 cycles)
 hfaults1    8c2e61d   make handoff-faults on handoff1's views: the    eco11.rst
                       views pass, five broken copies each fail
+hfaults2    215ae5e   make handoff-faults with a cut chain: the scan  eco11.rst
+                      description fails on it as well
 =========== ========= =============================================== =========================

@@ -68,7 +68,7 @@ signoff9, RTL of 277bb30), is `runs/eco11.rst`. Figures of earlier layouts (eco7
 | power, heavier workload | estimate about 50 mW | 66.2 mW minimum-fragment workload, 61.3 mW BIST | e96b274, signoff10 | reported |
 | static IR drop at the simulated power | at most 2.4% | 0.71% VDD, 0.81% VSS (workload); 0.69%, 0.76% (BIST) | e96b274, signoff10 (`make ir-report`) | met |
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | e96b274, signoff10 | met |
-| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing), and each fails on a broken copy of its view | e96b274, handoff1 (`make handoff` in a clean checkout); 8c2e61d, hfaults1 (`make handoff-faults`) | met |
+| hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing), and each fails on a broken copy of its view | e96b274, handoff1 (`make handoff` in a clean checkout); 215ae5e, hfaults2 (`make handoff-faults`) | met |
 | `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | SIGNOFF PASS, 28 passed; every own check passes; the record check within 2% of `runs/signoff.csv` | e96b274, signoff10 | met |
 | release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 29 passed (lock compared) | e96b274, release1 | met |
 
@@ -114,7 +114,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage, in `build/flow` |
 | `make eco` | the ECO stage on the routed database, as the flow variant `eco`, with its check of every mode and corner against the routed block (about 45 minutes on 14 threads) |
 | `make handoff` | the hand-off views and their own checks, into `build/handoff` |
-| `make handoff-faults` | the LEF and model checks on broken copies of those views (an M7 obstruction over the die, a pin moved off its edge, VDD on M6, a model without one port's arcs, the slow model against fast timing), each of which must fail, and on the views as built, which must pass |
+| `make handoff-faults` | the LEF and model checks on broken copies of those views (an M7 obstruction over the die, a pin moved off its edge, VDD on M6, a model without one port's arcs, the slow model against fast timing) and the scan description on a database with a cut chain, each of which must fail, and on the views as built, which must pass |
 | `make finish` | the flow to the final database, netlist, SPEF and GDS: 8 threads to global route, 14 for detailed route (`FLOW_CORES`, `FLOW_ROUTE_CORES`), about 65 minutes |
 | `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); fails if any of them fails |
 | `make scan-sim`, `make xcheck`, `make targets` | the own checks on the final netlist and database: scan shift through all chains, the four-state reset check, and the targets that `signoff` does not measure |
