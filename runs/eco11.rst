@@ -304,3 +304,8 @@ The scan description's own lines were not run on a broken database in hfaults1. 
 seconds) the same target also cut chain 3 at ``scan_in[3]`` in a copy of the database: the description passed on the
 database as built and failed on the copy (``SCAN FAIL chain 3: ends after 0 cells without reaching scan_out[3]``),
 and the other seven results were those of hfaults1.
+
+The misses of ``make visit-flood`` (design review I5) were then listed in signoff/pending under the project's own key
+``visit-flood``. ``signoff run --release`` on signoff10's build with that row in place (run release2, commit 6b6e9c1
+and the row) again gave SIGNOFF PASS with 29 checks passed, so the row is carried as the project's own and judged by no
+check of ``signoff``.

@@ -105,4 +105,10 @@ hfaults1    8c2e61d   make handoff-faults on handoff1's views: the    eco11.rst
                       views pass, five broken copies each fail
 hfaults2    215ae5e   make handoff-faults with a cut chain: the scan  eco11.rst
                       description fails on it as well
+ci12        16519e6   make ci on a clean clone, 8 threads: pass,      this table
+                      637 s
+ci13        6b6e9c1   make ci on a clean clone, 8 threads: pass,      this table
+                      624 s
+release2    6b6e9c1+  signoff run --release with the own row          eco11.rst
+                      visit-flood in signoff/pending: SIGNOFF PASS
 =========== ========= =============================================== =========================

@@ -96,7 +96,8 @@ Open:
   model (`model/walk_model.py`) gives up to 1,188. That gap stays within a third of the shortest epoch. Worse, a stream
   of fragments of one datagram writes its way in every slot and stops that way's walk for as long as the stream lasts
   (hammer run: 6,192 cycles in way 0, way 1 at 195); fragment slots still evict stale ways of their own set in place.
-  A slot withheld for a starved walk would fix both and needs an RTL change and a new layout;
+  A slot withheld for a starved walk would fix both and needs an RTL change and a new layout. The miss stands in
+  `signoff/pending` under the project's own key `visit-flood`, which `signoff` does not judge (run release2 below);
 - design review row I4: surviving mutants, each argued in `tb/README.rst`;
 - thin margins on eco11: hold +2.7 ps at FF (the ECO's route used 7.6 of its 8 ps hold margin), clock slew 57.9 of 60
   ps at TT, core_clk skew 24.1 of 25 ps at FF.
