@@ -15,21 +15,23 @@ hold buffers dark grey, taps light grey; fill and decap are left out.
 
 **Release 1.0 is commit e96b274, tagged v1.0.** One `make signoff` from a clean checkout of it (run signoff10) rebuilt
 the flow and the ECO and gave **SIGNOFF PASS** for `vru`, with every own check passing, and `signoff run --release` on
-that build passed with nothing open (run release1). `make handoff` in the same checkout built every view and passed
-every check (run handoff1). Its layout is that of eco11, with byte-identical netlists. Every mode meets setup and hold
-at SS, TT and FF (+11.7 ps setup at SS, +2.7 ps hold at FF), no pin breaks a slew, capacitance or clock-slew limit, the
-layout checks pass and the static drop is 0.81%. The project's own checks pass too (`make own-checks`): the clock skews
-(core_clk 21.7 ps at SS and 24.1 ps at FF against 25), scan shift through all 16 chains, the four-state reset check,
-every targets line, and the age walker's visit bound, which the candidate map of 277bb30 brought from 1,312 to 195
-cycles in the minimum-fragment workload (design review I1). A known weakness remains open: under full load with most
-contexts able to age, the walk is again limited to one edge in four, and the white-box flood run measures a largest gap
-of 1,158 cycles against the 1,024-cycle bound. A stream of fragments of one datagram stops the walk of its way for as
-long as it lasts (6,192 cycles in the hammer run; design review I5, `make visit-flood`, run flood2). The RTL was frozen
-at f2e0c09 and changed twice since, in 169c760 and 277bb30 (specification, section RTL freeze).
+that build passed (run release1), and again with the row of design review I5 in `signoff/pending` (run release2). `make
+handoff` in the same checkout built every view and passed every check (run handoff1). Its layout is that of eco11, with
+byte-identical netlists. Every mode meets setup and hold at SS, TT and FF (+11.7 ps setup at SS, +2.7 ps hold at FF), no
+pin breaks a slew, capacitance or clock-slew limit, the layout checks pass and the static drop is 0.81%. The project's
+own checks pass too (`make own-checks`): the clock skews (core_clk 21.7 ps at SS and 24.1 ps at FF against 25), scan
+shift through all 16 chains, the four-state reset check, every targets line, and the age walker's visit bound, which the
+candidate map of 277bb30 brought from 1,312 to 195 cycles in the minimum-fragment workload (design review I1). A known
+weakness remains open: under full load with most contexts able to age, the walk is again limited to one edge in four,
+and the white-box flood run measures a largest gap of 1,158 cycles against the 1,024-cycle bound. A stream of fragments
+of one datagram stops the walk of its way for as long as it lasts (6,192 cycles in the hammer run; design review I5,
+`make visit-flood`, run flood2). The RTL was frozen at f2e0c09 and changed twice since, in 169c760 and 277bb30
+(specification, section RTL freeze).
 
 The figures below are those of signoff10 on e96b274. They equal those of eco11 and signoff9, which ran step by step in
 the working folder before the release (`runs/eco11.rst`). Commits after v1.0 change nothing that the flow builds or
-that a sign-off check runs. They add the white-box runs flood and hammer of design review I5 and the release records.
+that a sign-off check runs. They add the white-box runs flood and hammer of design review I5, the project's own row for
+them in `signoff/pending`, the hand-off fault runs (`make handoff-faults`) and the release records.
 
 ## Targets and results
 
@@ -70,7 +72,7 @@ signoff9, RTL of 277bb30), is `runs/eco11.rst`. Figures of earlier layouts (eco7
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | e96b274, signoff10 | met |
 | hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing), and each fails on a broken copy of its view | e96b274, handoff1 (`make handoff` in a clean checkout); 215ae5e, hfaults2 (`make handoff-faults`) | met |
 | `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | SIGNOFF PASS, 28 passed; every own check passes; the record check within 2% of `runs/signoff.csv` | e96b274, signoff10 | met |
-| release bars (`signoff run --release`) | nothing open | SIGNOFF PASS, 29 passed (lock compared) | e96b274, release1 | met |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock compared); the same with the own row `visit-flood` in `signoff/pending` | e96b274, release1; 6b6e9c1 and that row, release2 | met |
 
 ## Closed and open
 
@@ -97,7 +99,7 @@ Open:
   of fragments of one datagram writes its way in every slot and stops that way's walk for as long as the stream lasts
   (hammer run: 6,192 cycles in way 0, way 1 at 195); fragment slots still evict stale ways of their own set in place.
   A slot withheld for a starved walk would fix both and needs an RTL change and a new layout. The miss stands in
-  `signoff/pending` under the project's own key `visit-flood`, which `signoff` does not judge (run release2 below);
+  `signoff/pending` under the project's own key `visit-flood`, which `signoff` does not judge (run release2, `runs/eco11.rst`);
 - design review row I4: surviving mutants, each argued in `tb/README.rst`;
 - thin margins on eco11: hold +2.7 ps at FF (the ECO's route used 7.6 of its 8 ps hold margin), clock slew 57.9 of 60
   ps at TT, core_clk skew 24.1 of 25 ps at FF.
