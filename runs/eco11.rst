@@ -269,7 +269,9 @@ signoff10, release1 and handoff1: the release commit from a clean checkout
 
 Commit e96b274 was cloned into an empty folder, and ``make signoff`` ran there with an empty HOME (run signoff10,
 2 hours 12 minutes, exit 0). It rebuilt synthesis, the flow and the ECO, and its base and ECO netlists are
-byte-identical to route7's and eco11's. The sign-off run gave the figures of signoff9 again, and its record check
+byte-identical to route7's and eco11's. Its final DEF is identical to eco11's, its SPEF differs only in the header's
+date, and its GDS only in the dates of the library and structure records (210 records), so the routed picture of
+eco11 shows the released layout. The sign-off run gave the figures of signoff9 again, and its record check
 passed against runs/signoff.csv:
 
 ::

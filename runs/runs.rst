@@ -111,4 +111,6 @@ ci13        6b6e9c1   make ci on a clean clone, 8 threads: pass,      this table
                       624 s
 release2    6b6e9c1+  signoff run --release with the own row          eco11.rst
                       visit-flood in signoff/pending: SIGNOFF PASS
+ci14        7ee20ba   make ci on a clean clone, 8 threads: pass,      this table
+                      632 s
 =========== ========= =============================================== =========================
