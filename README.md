@@ -9,7 +9,8 @@ registers are in `doc/interface.rst`).
 
 ![routed layout, run eco11](runs/eco11_routed.png)
 
-Routed layout of run eco11, the ECO database that sign-off judges, and of release 1.0 (signoff10 rebuilt the same DEF): macros grey, standard cells coloured by unit (context
+Routed layout of run eco11, the ECO database that sign-off judges, and of release 1.0 (signoff10 rebuilt the same
+DEF): macros grey, standard cells coloured by unit (context
 pipeline red, hold queue blue, policy queue green, egress orange, registers pink, TAP and BIST cyan), clock, repair and
 hold buffers dark grey, taps light grey; fill and decap are left out.
 
