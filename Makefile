@@ -53,6 +53,7 @@ include flow/flow.mk
 # the flow's own)
 SIGNOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vru/eco
 include flow/handoff.mk
+include flow/walker_slot.mk
 
 # own netlist simulations: scan shift through every chain, and no unknown control output after reset
 SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v

@@ -1,0 +1,25 @@
+# Release 1.1, the walker slot: a functional ECO on the released database (variant eco)
+
+WALKER_SLOT_PATCHES = eco/walker_slot/rtl.patch eco/walker_slot/tb.patch
+WALKER_SLOT_SRC     = build/walker_slot/src
+WALKER_SLOT_FILES   = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/walker_slot/design.json'))['files']))")
+
+.PHONY: walker-slot-src walker-slot-bench walker-slot-visit
+
+# The patched copy of rtl/ and tb/ is laid again only when the content of the sources or the
+# patches changes, so that its dates do not drive a new synthesis.
+walker-slot-src:
+	@hash=$$(cat $(WALKER_SLOT_PATCHES) rtl/*.sv tb/*.sv tb/*.sh tb/models/*.v | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(WALKER_SLOT_SRC)/.source 2>/dev/null)" != "$$hash" ]; then \
+	  rm -rf $(WALKER_SLOT_SRC) && mkdir -p $(WALKER_SLOT_SRC) && cp -r rtl tb $(WALKER_SLOT_SRC)/ && \
+	  for patch in $(WALKER_SLOT_PATCHES); do \
+	    [ -s $$patch ] || continue; \
+	    patch -s -p1 -d $(WALKER_SLOT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	  done; \
+	  echo $$hash > $(WALKER_SLOT_SRC)/.source; \
+	  echo "walker-slot-src: $(WALKER_SLOT_SRC) patched ($$hash)"; \
+	fi
+
+# function checks on the patched RTL
+walker-slot-bench: walker-slot-src
+	signoff run signoff/vru_walker_slot.toml --only lock,design,bench --out build/signoff/walker_slot_bench
