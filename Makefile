@@ -20,23 +20,29 @@ early:
 	signoff run signoff/vru.toml --early build/flow/results/asap7/vru/base/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)
 
 # the test command of CI: function checks with coverage and mutants, the flow through global placement with its
-# checks, then the early sign-off run on the placed database
+# checks, the early sign-off run on the placed database, and the bench of the walker slot's patched copy
 ci:
 	$(MAKE) mutants
 	$(MAKE) flow-ci
 	$(MAKE) early
-	@echo "ci: 3 passed, 0 failed"
+	$(MAKE) walker-slot-bench
+	@echo "ci: 4 passed, 0 failed"
 
 # the complete sign-off, outside CI: the flow to GDS, the ECO on the routed block, every check of
 # signoff in every mode with the minimum-fragment workload's power, power and drop again with BIST
-# on all ten macros, and the project's own checks. Every step runs; the target fails if any of
-# them failed.
-signoff: finish eco-db
+# on all ten macros, and the project's own checks; then the same for the walker slot ECO of
+# release 1.1 on that database. Every step runs; the target fails if any of them failed.
+signoff: finish eco-db walker-slot-synth walker-slot-db
 	@status=0; \
 	$(MAKE) eco-check || status=1; \
 	signoff run signoff/vru.toml --out build/signoff/vru -j $(THREADS) || status=1; \
 	signoff run signoff/vru.toml --only power,ir -D workload=test=bist_all --out build/signoff/bist_power -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) walker-slot-check || status=1; \
+	signoff run signoff/vru_walker_slot.toml --out build/signoff/vru_walker_slot -j $(THREADS) || status=1; \
+	signoff run signoff/vru_walker_slot.toml --only power,ir -D workload=test=bist_all \
+	  --out build/signoff/walker_slot_bist_power -j $(THREADS) || status=1; \
+	$(MAKE) walker-slot-own-checks || status=1; \
 	exit $$status
 
 # the hand-off checks on broken copies of the views in build/handoff, each of which must fail
@@ -54,6 +60,8 @@ include flow/flow.mk
 SIGNOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vru/eco
 include flow/handoff.mk
 include flow/walker_slot.mk
+include flow/handoff_walker_slot.mk
+include flow/walker_slot_flow.mk
 
 # own netlist simulations: scan shift through every chain, and no unknown control output after reset
 SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
@@ -61,7 +69,7 @@ SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
 # and the simulation shifts through the netlist in this order
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: scan-sim xcheck visit-bound visit-flood ir-report targets own-checks
+.PHONY: scan-sim xcheck visit-bound visit-flood ir-report targets own-checks walker-slot-own-checks
 
 scan-sim:
 	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_CHAINS)
@@ -110,6 +118,18 @@ own-checks:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) visit-bound || status=1; \
 	$(MAKE) targets || status=1; \
+	exit $$status
+
+# the own checks of the walker slot ECO: scan shift, reset check on its netlist and on the patched
+# RTL, the visit bound and withheld slots under every load, and the targets on its database
+WALKER_SLOT_DB = $(FLOW_BUILD)/results/asap7/vru/walker_slot
+walker-slot-own-checks: walker-slot-src
+	@status=0; \
+	$(MAKE) scan-sim SIM_NETLIST=$(WALKER_SLOT_DB)/6_final.v SCAN_CHAINS=$(WALKER_SLOT_DB)/scan_chains.txt || status=1; \
+	scripts/xcheck.sh $(WALKER_SLOT_DB)/6_final.v || status=1; \
+	DESIGN_JSON=eco/walker_slot/design.json scripts/xcheck.sh rtl || status=1; \
+	$(MAKE) walker-slot-visit || status=1; \
+	$(MAKE) targets TARGETS_ODB=$(WALKER_SLOT_DB)/6_final.odb TARGETS_OUT=build/targets_walker_slot || status=1; \
 	exit $$status
 
 clean:

@@ -8,11 +8,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import vru_model as vm  # noqa: E402
-from cases import (Case, CaseError, generate,  # noqa: E402
+from cases import (Case, CaseError, Step, generate,  # noqa: E402
                    TAG_LITERAL, TAG_RELATIVE, END_SLOT_FIGURE, END_LATENCY_FIGURE)
 
 STEP_LIMIT = 8192
 HANDLE_LIMIT = 8192
+
+# A step of the walker slot's bench, which the model passes over: wait until cycle a after the end
+# of the last core reset, from which the epochs count.
+OP_WAIT_UNTIL = 0x15
 
 
 def layout(lengths, start=0):
@@ -1242,6 +1246,127 @@ def build_hammer(case, repeats=3000):
     case.end()
 
 
+# Attack loads on the walker slot (release 1.1). Each holds the table with contexts that can age
+# while one permitted datagram sends copies of one 8-byte fragment back to back. Every copy is
+# forwarded at once and writes the state word of way 0 of an even set, so the walk of way 0 gets
+# edges only from withheld slots.
+
+def wait_until(case, cycle):
+    case.add(Step(OP_WAIT_UNTIL, a=cycle))
+
+
+def stream_target(case):
+    target = case.datagram(set_index=case.rng.choice(range(0, 256, 2)))
+    first = case.send(target, 0, 8, 1)
+    case.sync()
+    case.verdict(first, 1, 0x5A)
+    return target
+
+
+def fill_table(case, skip_sets=(), skip_ways=()):
+    """One fragment at offset 128 for a new datagram in each free way; none sends its first fragment."""
+    places = [(s, k) for s in range(256) for k in range(2) if s not in skip_sets and (s, k) not in skip_ways]
+    case.rng.shuffle(places)
+    datagrams = []
+    for set_index, _ in places:
+        datagram = case.datagram(set_index=set_index)
+        case.send(datagram, 128, 8, 1)
+        datagrams.append(datagram)
+    return datagrams
+
+
+def stream(case, target, repeats):
+    for _ in range(repeats):
+        case.send(target, 128, 8, 1)
+
+
+def release_pending(case, pending):
+    """First fragments and verdicts for the held datagrams, in groups that the pool can hold."""
+    for group in range(0, len(pending), 24):
+        first_index = case.next_index
+        for datagram in pending[group:group + 24]:
+            case.send(datagram, 0, 8, 1)
+        case.auto_verdicts(first_index, case.next_index - 1)
+
+
+# flood and stream at once: the stream follows the last flood fragment back to back
+def build_flood_hammer(case, repeats=1500):
+    target = stream_target(case)
+    target_set = case.set_of(target)
+    datagrams = fill_table(case, skip_ways={(target_set, 0)})
+    stream(case, target, repeats)
+    case.check_counters()
+    # As in flood, the first 193 hold their fragment and the reserve drops the rest to deny.
+    release_pending(case, datagrams[:193])
+    case.check_counters()
+    case.end()
+
+
+# A pause lets both walks idle for two pace rounds before the stream (design review E3).
+def build_pause_stream(case, pause=1800, repeats=1500):
+    target = stream_target(case)
+    target_set = case.set_of(target)
+    datagrams = fill_table(case, skip_ways={(target_set, 0)})
+    case.sync()
+    case.wait(pause)
+    stream(case, target, repeats)
+    case.check_counters()
+    release_pending(case, datagrams[:193])
+    case.check_counters()
+    case.end()
+
+
+# A flood allocated in epoch 0 goes stale at the tick into epoch 2 while the stream runs, so the
+# walker fills its eviction queue (design review E4). The stream's context is allocated in epoch 1
+# and goes stale at 12,288 cycles, after the run.
+def build_stale_tick(case, repeats=800):
+    case.axi_write(vm.REG_AGE_CTRL, 0x020C)
+    case.ctrl_wait()
+    target_set = case.rng.choice(range(0, 256, 2))
+    fill_table(case, skip_sets={target_set})
+    case.sync()
+    case.axi_read(vm.REG_STATUS)
+    case.ctrl_wait()
+    case.age_mark()
+    wait_until(case, 7168)
+    target = case.datagram(set_index=target_set)
+    first = case.send(target, 0, 8, 1)
+    case.sync()
+    case.verdict(first, 1, 0x5A)
+    stream(case, target, repeats)
+    # the walker has evicted the flood long before, and the stream's context goes stale only at 12,288
+    wait_until(case, 11000)
+    case.age_flush()
+    case.check_counters()
+    case.end()
+
+
+# A few contexts in way 0 go stale at the tick into epoch 2 while the stream writes way 0, and the
+# evictions counter is read while the stream still runs. Each must have been found within the
+# visit bound of 1,024 cycles and evicted in a slot of its own (2 cycles each), and we allow
+# 64 cycles for the pipeline and the read.
+def build_stale_hammer(case, stale=24, repeats=1400):
+    case.axi_write(vm.REG_AGE_CTRL, 0x020C)
+    case.ctrl_wait()
+    sets = case.rng.sample(range(0, 256, 2), stale + 1)
+    for set_index in sets[1:]:
+        case.send(case.datagram(set_index=set_index), 128, 8, 1)
+    case.sync()
+    case.age_mark()
+    wait_until(case, 7168)
+    target = case.datagram(set_index=sets[0])
+    first = case.send(target, 0, 8, 1)
+    case.sync()
+    case.verdict(first, 1, 0x5A)
+    stream(case, target, repeats)
+    case.age_flush()
+    wait_until(case, 8192 + 1024 + 2 * stale + 64)
+    case.axi_read(vm.REG_COUNTERS + 4 * vm.COUNTER_NAMES.index("evictions"))
+    case.ctrl_wait()
+    case.check_counters()
+    case.end()
+
+
 BUILDERS = {
     "workload": build_workload,
     "latency": build_latency,
@@ -1257,6 +1382,10 @@ BUILDERS = {
     "random": build_random,
     "flood": build_flood,
     "hammer": build_hammer,
+    "flood_hammer": build_flood_hammer,
+    "pause_stream": build_pause_stream,
+    "stale_tick": build_stale_tick,
+    "stale_hammer": build_stale_hammer,
 }
 
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state reset check of vru in Icarus, on a gate netlist or, with "rtl", on the RTL
-#   scripts/xcheck.sh [NETLIST.v|rtl]
+#   scripts/xcheck.sh [NETLIST.v|rtl]   (DESIGN_JSON names the RTL's design.json, design.json by default)
 set -uo pipefail
 design=${1:-}
 [ -z "$design" ] || [ "$design" = rtl ] || design=$(realpath -m "$design")
@@ -18,7 +18,7 @@ fail() {
 scripts/netsim_cells.sh "$out/cells" || fail "cell models"
 
 if [ "$design" = rtl ]; then
-  sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+  sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
 else
   [ -s "$design" ] || fail "no netlist $design"
   sources="-DGATE_NETLIST $design"

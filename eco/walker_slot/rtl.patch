@@ -1,6 +1,5 @@
-diff -ruN a/rtl/age_walker.sv b/rtl/age_walker.sv
---- a/rtl/age_walker.sv	2026-12-22 15:13:49.002890181 +0000
-+++ b/rtl/age_walker.sv	2026-12-22 15:15:22.681406166 +0000
+--- a/rtl/age_walker.sv
++++ b/rtl/age_walker.sv
 @@ -11,6 +11,12 @@
  // lands. The bit is cleared when the walk has read both sets of the pair, found no candidate and
  // seen no such write to the pair since the first of the two reads was granted. A set bit never
@@ -22,14 +21,15 @@ diff -ruN a/rtl/age_walker.sv b/rtl/age_walker.sv
    output logic            empty
  );
  
-@@ -197,6 +204,62 @@
+@@ -197,6 +204,63 @@
      end
    end
  
 +  // Pace
-+  // A request lasts two cycles, so that it covers exactly one grant, and the next one waits until
-+  // the walk has taken both edges of the withheld slot. It is dropped while the walk waits for room
-+  // in the queue, so that the evictions already posted are granted.
++  // A request lasts two cycles, so that it covers exactly one grant, and the next one can be raised
++  // six cycles after it, so that at most one slot in three is withheld. No request is made while an
++  // eviction is queued or the walk waits for room, so that the posted evictions take those slots.
++  // A table that goes stale at one epoch tick is then cleared at one eviction a slot.
 +  localparam logic [2:0] PACE_LAST = 3'd6;
 +  localparam logic [2:0] SLOT_SPACING = 3'd5;
 +  // eight pairs behind, as a 7-bit difference
@@ -41,12 +41,12 @@ diff -ruN a/rtl/age_walker.sv b/rtl/age_walker.sv
 +  logic [1:0][6:0] lead;
 +  logic [1:0]      ahead;
 +  logic [1:0]      behind;
-+  logic            room;
++  logic            quiet;
 +  logic            slot_raise;
 +  logic [2:0]      slot_wait;
 +
 +  assign pace_tick = enable && (pace_count == PACE_LAST);
-+  assign room = (4'(used) + 4'(in_flight)) <= 4'd2;
++  assign quiet = (used == 3'd0) && (in_flight <= 3'd2);
 +
 +  for (genvar w = 0; w < 2; w++) begin : g_pace
 +    assign lead[w] = walk_addr[w][7:1] - pace[w];
@@ -62,7 +62,7 @@ diff -ruN a/rtl/age_walker.sv b/rtl/age_walker.sv
 +    end
 +  end
 +
-+  assign slot_raise = enable && (behind != 2'b00) && room && (slot_wait == 3'd0);
++  assign slot_raise = enable && (behind != 2'b00) && quiet && (slot_wait == 3'd0);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -78,16 +78,15 @@ diff -ruN a/rtl/age_walker.sv b/rtl/age_walker.sv
 +      end else if (slot_wait != 3'd0) begin
 +        slot_wait <= slot_wait - 3'd1;
 +      end
-+      walk_slot_req <= slot_raise || (enable && room && (slot_wait == SLOT_SPACING));
++      walk_slot_req <= slot_raise || (enable && quiet && (slot_wait == SLOT_SPACING));
 +    end
 +  end
 +
    assign evict_valid = (used != '0);
    assign evict_way = queue[0][8];
    assign evict_set = queue[0][7:0];
-diff -ruN a/rtl/slot_sched.sv b/rtl/slot_sched.sv
---- a/rtl/slot_sched.sv	2026-12-22 15:13:49.003705981 +0000
-+++ b/rtl/slot_sched.sv	2026-12-22 15:13:49.180266635 +0000
+--- a/rtl/slot_sched.sv
++++ b/rtl/slot_sched.sv
 @@ -2,11 +2,12 @@
  // slot and registered as the next slot's read address. After a core reset it first grants the
  // 256 sweep slots that free every context, then each slot goes to a verdict, an eviction or a
@@ -112,9 +111,8 @@ diff -ruN a/rtl/slot_sched.sv b/rtl/slot_sched.sv
    assign sweep_grant = grant_cycle && sweeping;
    assign frag_can = frag_valid && egress_ok && free_ok && hold_ok0 && hold_ok1 && job_ok
                      && (!frag_first || policy_ok);
-diff -ruN a/rtl/vru.sv b/rtl/vru.sv
---- a/rtl/vru.sv	2026-12-22 15:13:49.004001946 +0000
-+++ b/rtl/vru.sv	2026-12-22 15:13:52.538627155 +0000
+--- a/rtl/vru.sv
++++ b/rtl/vru.sv
 @@ -293,6 +293,7 @@
    logic [7:0]      evict_set;
    logic            evict_pop;
