@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it, and fixed for every fault that a case
 could show. A second review of the fixed plan found six more cases, now settled in the interface specification. The third
-table keeps the weaknesses found during implementation, by reasoning about the RTL and in the bench runs. A row is covered
-when its named run passes, and the status of each run is in the README.
+table keeps the weaknesses found during implementation, by reasoning about the RTL and in the bench runs. The last
+table is the review of the release 1.1 plan (the walker slot), held in the same way before its design work, with one
+further row (E7) found when the patched RTL was first run. A row is covered when its named run passes, and the status
+of each run is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +208,94 @@ when its named run passes, and the status of each run is in the README.
        5-bit age of an unvisited context wraps, so its eviction by the walk is put off by up to another 32 epochs,
        though a fragment slot of its set still evicts it in place whenever it finds it stale.
      - moderate
-     - Open. Keeping the bound there needs more read edges on the state words than two single-port macros give at full
-       load. One fix is a slot withheld by the scheduler when a way's walk has waited a set number of cycles for an
-       edge. A withheld slot frees both edges of both ways, so the walk reads a whole pair in it. By estimate, not by
-       a run, keeping the 1,024-cycle bound under a stream needs a wait of about 5 cycles and costs about one slot in
-       four while the stream lasts, whereas a wait of 32 cycles costs about one slot in 17 and brings a round of the
-       walk to about 4,400 cycles, near the shortest epoch, and a wait of 256 cycles costs under 1% and keeps a round
-       to about 8 of the shortest epochs, so no age wraps unseen. The choice trades fragment rate under such loads
-       against the bound, needs an RTL change and a new layout, and is not made.
-     - ``make visit-flood`` (white-box bench build, ``+test=flood`` and ``+test=hammer``) fails on the bound in both runs
-       and is listed as open; at the ports both runs pass
+     - Fixed in release 1.1 by the walker slot (rows E1 to E8), except for a table that goes stale at one epoch tick,
+       which misses the bound by two cycles (row E8). Release 1.0 keeps the miss.
+     - ``make walker-slot-visit`` (white-box bench of the patched copy): ``+test=flood``, ``hammer``, ``flood_hammer``,
+       ``pause_stream`` and ``stale_hammer`` keep the bound (run visit2). On release 1.0 ``make visit-flood`` still
+       fails on the bound in both its runs
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The odd edge inside a withheld slot carries the write-back of the slot before, which lands in the next slot.
+       Under a stream the walk's read and the stream's write would meet on one edge of a single-port macro, and one of
+       them would be lost.
+     - serious
+     - The walk reads on the withheld slot's even edge and on the odd edge three cycles later, where the withheld slot's
+       own write-back would have landed. Both go through the unchanged walk arbitration, which never grants an edge
+       with a state write.
+     - ``+test=hammer`` and ``+test=flood_hammer`` on the patched copy, whose scoreboard checks every fragment, state
+       and verdict at the ports. Gate simulation of the ECO netlist in sign-off's ``gatesim``. The macro models do
+       not flag two accesses on one edge, so a lost access shows only through the scoreboard
+   * - E2
+     - Withheld slots cost fragment rate under every attack load: about 21 of 450 slots under a flood alone (2.1 cycles
+       a fragment) and about 128 of 450 under a stream on a way full of candidates (2.8). The requirements charge a
+       slot only to verdicts and evicted contexts.
+     - serious
+     - The bound stays at 1,024 cycles. The minimum-fragment workload keeps 2.0 cycles a slot with no slot withheld,
+       and the rate under each attack load is measured and stated as the cost of aging under that load. Giving a
+       stream's redundant read of its own set to the walk would cost no slot, but it changes the stage R address path
+       of every lookup macro and is left out of the ECO.
+     - rate figures of the five attack runs (specification, section Throughput), and the withheld count and
+       ``slot_cycles`` of ``+test=workload``
+   * - E3
+     - A deadline for the pair at the walk pointer lets the walk run a round ahead during a pause. Under a stream that
+       follows, every pair falls due in turn, and about 128 slots are withheld back to back. A known-verdict fragment
+       then waits about 260 cycles, and the verdict port is held for 256.
+     - moderate
+     - A pace pointer per way steps one pair every 7 cycles. The walk may run at most two pairs ahead of it and asks
+       for a slot only when it has fallen behind (eight pairs, row E7), so withheld slots come spread out. It costs
+       about 30 flops (21 as built).
+     - ``+test=pause_stream``: longest run of withheld slots and known-verdict wait
+   * - E4
+     - The request outranks evictions, while the walker stops when its eviction queue is full. After a flood every
+       context goes stale at one epoch tick, the queue fills, the walk stays behind and the request never falls, so no
+       slot is granted again until a core reset.
+     - serious
+     - No request is made while the eviction queue has no room, and, from row E8, while any eviction is queued. The
+       slot pipeline's Murphi model gains the request and the withheld slot and checks for deadlock.
+     - ``make model`` (slot pipeline model with the request and the withheld slot), ``+test=stale_tick`` in the
+       sign-off bench, which must evict every context and forward the stream
+   * - E5
+     - Withholding written into the scheduler changes the next state of every register that acts on a grant. Copying
+       those cones into the routed block re-places logic along the grant path, and the new leaf and repair buffers are
+       neither replaced cells nor added flops, so the frozen check's except list as first written could not pass.
+     - moderate
+     - The request joins the existing hold beside ``bist_block``, so the edit is the pace logic and one gate.
+       Equivalence proves the edited netlist against the patched RTL. The except list names the new cells, their clock
+       and repair buffers and any resized or moved cell, each with its reason.
+     - sign-off run of the ECO configuration (checks ``frozen``, ``equiv``, ``rtl``)
+   * - E6
+     - A few hundred new flops stitched in placement order would land on the one or two chains that pass the walker and
+       break the 2% length limit, and restitching the block would rewire every scan net.
+     - moderate
+     - About 30 flops, added to the nearest chains, with flops moved between chains at their seams where needed. The
+       changed scan nets and chain lengths are listed in the integration notes and the scan description.
+     - ``make targets`` on the ECO database (chain lengths), scan shift simulation of the ECO netlist
+   * - E7
+     - With the plan's threshold of two pairs behind, the minimum-fragment workload withheld about 21 slots and ran at
+       2.010 cycles a slot against 2.0. A walk that needs reads can wait more than 28 cycles for a free edge while one
+       way is written in many slots in a row. Without any request the lag reached 3 pairs in the workload and 5 in the
+       random test.
+     - moderate
+     - A threshold of eight pairs, which keeps the bound: 7 x (131 + 9) = 980 cycles, against 1,024 (interface
+       specification, section Aging).
+     - withheld count of the white-box ``+test=workload`` run (``make walker-slot-visit``)
+   * - E8
+     - When a flood goes stale at one epoch tick under a stream, 510 contexts need an eviction slot each. With the
+       request dropped only while the queue had no room, the walk still withheld about one slot in four during the
+       evictions, and the largest visit gaps were 1,252 and 1,292 cycles, with a known-verdict fragment held for
+       1,296 cycles.
+     - moderate
+     - No request is made while an eviction is queued, so the evictions take those slots. The gaps fell to 1,025 and
+       1,026 cycles and the wait to 1,032 (run visit2). That is the floor of one eviction slot a context (510 slots,
+       1,020 cycles), so the bound stays missed by two cycles in this case. No age can wrap, because every context
+       that the walk has not reached is already stale. Listed as open.
+     - ``make walker-slot-storm`` (white-box ``+test=stale_tick``, fails on the bound)

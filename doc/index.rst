@@ -14,3 +14,4 @@ them to egress or frees their buffers. It moves descriptors only, and the payloa
    integration
    test
    design_review
+   changes

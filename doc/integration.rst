@@ -311,3 +311,71 @@ abstract and every timing model against that database. It fails when a view is m
        without the input driving cell
    * - ``scan/chains.txt``, ``scan/chain_NN.csv``, ``scan/unscanned.csv``
      - scan description for the test team, as in the test notes, section Scan chains
+
+Release 1.1
+-----------
+
+Release 1.1 adds the walker slot, a functional ECO on the routed database of release 1.0 (the architecture plan,
+section Release 1.1). The ECO keeps the outline, the pins and the port timing that the DPU top has integrated, so the
+top should be able to take the new views without changing anything of its own. We check that by building the views
+again from the ECO database and comparing them with those of v1.0.
+
+``make handoff-walker-slot`` builds v1.0's views into ``build/handoff/`` as ``make handoff`` does, and the views of the
+ECO database into ``build/handoff_walker_slot/`` with the same rules and the same checks of the LEF abstract and the
+timing models. It then compares the two sets and writes its listings into ``build/handoff_walker_slot/compare/``.
+The target fails when a view is missing, an own check fails or a comparison fails. ``make
+handoff-walker-slot-compare`` runs the comparisons alone on views that are already built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 28 14
+
+   * - view
+     - compared
+     - fails on
+     - listing
+   * - LEF abstract
+     - outline (macro, class, size, foreign origin, units); direction, use, layer and rectangles of every pin, VDD
+       and VSS included; the order of the signal pins along each edge; the area of the obstructions on each layer
+     - any difference, at the abstract's grid of 1 nm
+     - ``lef.txt``
+   * - timing models
+     - every port figure of the late and the early model of each mode at SS and FF: capacitance, setup and hold of
+       each data edge, clock-to-output delay and output transition at the 4 fF port load (with the pin's own
+       capacitance added, as the models are built), and the clock tree path delays of the clock pins
+     - a time that moves by more than 2 ps, a capacitance that moves by more than 1.2 fF, a port or arc that is in one
+       model only, and a port of another direction
+     - ``models.txt``, ``models_<mode>_<corner>.txt``
+   * - scan chains
+     - length and ``scan_out`` inversion of each chain, cells added, cells moved between chains, the first shift
+       position that changed, and every scan input or ``scan_out`` port that another cell now drives or that sits on
+       another net
+     - a released chain cell that is on no chain, and released cells that shift in another order than in v1.0
+     - ``scan.txt``
+
+Obstructions are compared as areas, so the same area cut into other rectangles counts as equal. For each layer that
+differs, ``lef.txt`` gives the area that only one of the two abstracts blocks. An area blocked only by the new abstract
+is where the top may already have routed over the v1.0 block.
+
+The 2 ps tolerance of the timing models is the accuracy to which the hand-off check holds every model against the
+flat timing of its routed block. A figure that moves by less is within that accuracy, so v1.0's model still describes
+the ECO block at that port. The 1.2 fF tolerance is the load that slows the specification's driving cell
+(``BUFx4_ASAP7_75t_L``, about 1.6 ps per fF at SS at its smallest loads) by the same 2 ps. ``models.txt`` has one
+line for each mode and corner with its counts and largest change, followed by every figure beyond the tolerance.
+``models_<mode>_<corner>.txt`` lists every figure of both models side by side with its change. A figure is marked
+``changed`` when it moves by 0.005 ps (or fF) or more, and ``BEYOND`` past the tolerance.
+
+For the scan comparison, the released cells are read in shift order from chain 0 to chain 15, and they must keep that
+order. New cells may be inserted anywhere, and a released cell may only change chain at the seam between two
+neighbouring chains, where the ECO moves flops to keep the lengths within 2% of each other. For example, when the ECO
+adds a flop to chain 6 and moves the last flop of chain 6 to the head of chain 7, the comparison passes and lists the
+added flop, the moved flop and every scan input and ``scan_out`` port whose driving cell changed, each with its net.
+The test team takes the new chain order and inversions from ``scan/chain_NN.csv`` of the new views, and the balance of
+the lengths is held by the scan check of ``make targets`` on the ECO database.
+
+Each change that a comparison lists is given in these notes with the run that found it. ``make handoff-faults`` also
+runs every comparison on v1.0's views against themselves, which must pass, and against doctored copies, which must
+fail: a pin moved by one pitch along its edge (which the LEF check alone passes), two pins exchanged, an obstruction
+removed, the outline one row taller, a setup or clock-to-output figure moved by 2.5 ps, an input capacitance raised by
+1.5 fF, a port without its arcs, two flops exchanged in a chain, a flop moved into the middle of another chain and a
+flop left off the chains. A clock-to-output figure moved by 1.5 ps, a flop moved at a seam and a flop added must pass.

@@ -306,7 +306,7 @@ Aging
 
 An epoch counter advances every ``2^EPOCH_SHIFT`` core cycles. A context records the epoch of its allocation in 5 bits,
 and is stale once ``(epoch - age) mod 32`` reaches ``AGE_LIMIT``, unless its policy request is outstanding (pending with
-the request sent, or deny with a request outstanding). A background walker checks every context without taking
+the request sent, or deny with a request outstanding). A background walker checks every context, mostly without taking
 a slot. A stale context that the walker finds is evicted in a slot of its own: it is freed and its held list drains to
 ``free_*``. A fragment slot that finds a stale way in its set evicts it in place (lookup rules 1 and 2). Both kinds of
 eviction are counted in ``CNT_EVICTIONS``.
@@ -315,24 +315,51 @@ A context with its request outstanding is freed only after its verdict, so the A
 A request that is never answered keeps its way taken until the next core reset.
 
 The walker reads a way's state only on an edge that no slot uses for that way. It must check every context at least once
-every 1,024 cycles. A context that can age is checked by reading its state word. A context that cannot age (free, or
-waiting for its verdict) may instead be checked through a candidate map in flops, which the walker keeps for every pair
-of sets of a way and which is never clear while the pair holds a context that can age. Allocation prefers way 0 in even
-sets and way 1 in odd sets, which spreads the slots' writes over both ways. Under full load every slot still writes one
-way, so each walk gets about one edge in four for its reads. The bound is kept in the minimum-fragment workload (largest
-gap 195 cycles), but not under full load when most contexts can age. In a flood of datagrams that never send their first
-fragment the largest gap is 1,158 cycles, which is still well within the shortest epoch of 4,096 cycles. A stream of
-fragments of one datagram writes one way in every slot and stops that way's walk for as long as it lasts (design review,
-I5).
+every 1,024 cycles while it is enabled. A context that can age is checked by reading its state word. A context that
+cannot age (free, or waiting for its verdict) may instead be checked through a candidate map in flops, which the walker
+keeps for every pair of sets of a way and which is never clear while the pair holds a context that can age. Allocation
+prefers way 0 in even sets and way 1 in odd sets, which spreads the slots' writes over both ways. Under full load every
+slot still writes one way, so each walk gets about one edge in four for its reads, and a stream of fragments of one
+datagram writes one way in every slot and leaves that way's walk no edge at all.
+
+Each way therefore has a pace pointer, which steps one pair of sets every 7 cycles while the walker is enabled and goes
+round the 128 pairs in 896 cycles. It also steps in every cycle in which its walk is two or more pairs ahead of it, so
+the walk is never more than two pairs ahead. When either walk is eight or more pairs behind its pace pointer and the
+eviction queue is empty with room for the reads and posts in flight, the walker has one slot withheld. Nothing is
+granted in that slot, and both walks read on the two state edges that it leaves free. Requests are at least six cycles
+apart, and none is made while an eviction is queued, so that the queued evictions take the slots.
+
+The bound follows from these figures. Let a walk reach pair p at cycle t1 and leave it one round later at t2, so that a
+check of a context in that pair and the next check of it both fall between t1 and t2. At t1 the walk is at most two
+pairs ahead of its pace pointer, and at t2 at most L pairs behind, so the pointer has moved by at most 128 + 2 + L =
+130 + L pairs. It steps at least once in every 7 enabled cycles, so t2 - t1 < 7 (131 + L). While the eviction queue has
+room and no eviction waits, the requests keep L at 9: a request is made at eight pairs behind, and the pointer steps at most once more before
+the withheld slot's reads move the walk on. Every gap is then below 7 x 140 = 980 cycles, within the bound of 1,024.
+
+L can grow while evictions are queued, because the walk then asks for no slot and stops when the queue has no room,
+and queued evictions are granted only after waiting verdicts. When most of the table goes stale at one epoch tick,
+every stale context needs an eviction slot of its own, and the walks go no faster than the queue drains. For all 510
+contexts of a full table that takes at least 1,020 cycles, and the bound is then missed by a few cycles (specification,
+section Throughput). No age can wrap in that case, because every context that the walk has not yet reached is stale
+already. The testbench measures the
+largest gap under each attack load (specification, section Throughput). Release 1.0 has no pace pointer and withholds
+no slot for the walker, so it misses the bound under a flood of contexts that can age and under a stream on one way
+(design review, I5).
 
 Throughput and latency
 ----------------------
 
-The scheduler grants one slot every two core cycles, to a waiting verdict first, then an eviction, then a fragment. With
-fragments offered back to back and no backpressure, one fragment is accepted every two cycles.
+The scheduler decides one slot every two core cycles. A slot withheld for a BIST run or for the walker (section Aging)
+grants nothing, not even a waiting verdict or eviction. Any other slot goes to a waiting verdict first, then an
+eviction, then a fragment. With fragments offered back to back, no backpressure and no slot withheld, one fragment is
+accepted every two cycles. A stream of minimum-size fragments with their verdicts withholds no slot and keeps to at most
+2.0 cycles a slot. Under loads that keep many contexts able to age, or that write one way in every slot, withheld slots
+lower the fragment rate, and the rate measured under each attack load is given in the specification, section
+Throughput.
 
 A fragment whose datagram is in the permit state reaches ``egr_valid`` 6 cycles after the cycle in which it was accepted,
-when ``egr_ready`` is high and no verdict, eviction or drain competes. The limit is 8 cycles.
+when ``egr_ready`` is high and no verdict, eviction, withheld slot or drain competes. The limit is 8 cycles. The longest
+wait of such a fragment under each attack load is given in the same section.
 
 The following cycle timing can be seen at the ports and registers.
 
@@ -344,8 +371,8 @@ The following cycle timing can be seen at the ports and registers.
      - timing
    * - ``frag_ready``
      - high only in the cycle before a grant decision, and only when the port register will be empty, so at most every
-       other cycle. An accepted fragment is granted in the next cycle unless a verdict, an eviction or a missing queue
-       entry takes precedence, and ``frag_ready`` stays low until it is granted
+       other cycle. An accepted fragment is granted in the next cycle unless a withheld slot, a verdict, an eviction or
+       a missing queue entry takes precedence, and ``frag_ready`` stays low until it is granted
    * - ``frag_ready`` and ``acl_vd_ready`` after a core reset
      - first high after the 521st rising edge of ``core_clk`` that follows the release of ``core_rst_n`` (the
        synchronizer, the 512-cycle sweep and the pipeline)

@@ -197,13 +197,135 @@ forwarding reads an undefined value, which rumur reports as an error.
      - liveness
      - from every state, a state is reachable in which neither the ingress register nor the verdict register waits
 
-The pipeline model leaves out evictions and aging. An earlier version with a walker, an epoch and eviction slots passed
+The run ``slot_pipeline`` leaves out evictions and aging, which the walker slot runs add at a smaller size (see Walker
+slot). An earlier version with a walker, an epoch and eviction slots passed
 19.8 million states in 11.5 minutes without an end. An eviction slot reserves one drain job and writes one way, as a
 verdict slot does. It also leaves out the coverage rules beyond two parts, the drop checks other than the third held fragment and the
 hold reserve, a second set (so the set compare that loads the forwarding select is not exercised), and BIST. The ACL
 engine answers in order. We first checked that the pipeline returns to idle from every state, but after a minute
 rumur's liveness proof still had 3,110,095 of its 3,264,504 states open, and we stopped it. The property covers the
 waiting requests instead, which the proof settles in about 100 s.
+
+Walker slot
+-----------
+
+Release 1.1 lets the age walker have a slot withheld when a walk falls behind its pace (specification, sections Pace
+and Withheld slot). With ``WALKER_SLOT`` set, ``slot_pipeline.m`` gains the two walks, the eviction queue, eviction
+slots and the walker's request with the scheduler's hold, cycle by cycle as the patched ``age_walker``, ``slot_sched``
+and ``ctx_pipe`` have them. With ``WALKER_SLOT`` false none of it is built in, and the run ``slot_pipeline`` gives the
+same 3,264,576 states and 19,003,132 rules fired as the model adopted for release 1.0.
+
+The model adds the following:
+
+- Each walk reads its way's state word on every edge on which no slot reads (stage R) and no slot writes that way
+  (stage W), while the eviction queue has room. A word found stale is posted two cycles after its read, because the
+  read and the age check are both registered.
+- The eviction queue has ``QUEUE_DEPTH`` entries. It has room while its entries and the walk reads and posts in flight
+  number at most ``QUEUE_DEPTH - 2``, and it is quiet while it also holds no entry.
+- An eviction slot reserves a drain job, reads its way again and evicts the context only if it is still stale, and
+  the held list drains to ``free_*``. A fragment slot evicts a stale hit, and a stale way that it replaces, so it can
+  write both ways as the RTL does.
+- Each grant goes to a verdict, then an eviction, then a fragment. Nothing is granted while ``walk_slot_req`` is high.
+- ``walk_slot_req`` is raised when a walk is behind, the queue is quiet and the spacing counter is zero. It stays high
+  for a second cycle if the queue is still quiet, and the next request can come ``SLOT_SPACING`` (5) cycles after that.
+
+Three parts of the walker are abstracted. The pace pointers are left out, and in any cycle the model may put a walk
+eight pairs behind. Only a step of a walk shortens its lag, so the walker stays behind until both walks step in the
+same cycle, each by reading its way or because its way holds no candidate and the walk could pass a clean pair. One
+bit stands for both walks. If the model could instead drop the lag in any cycle, rumur would always find a way out of
+a request that never falls, and the plan's first request would pass. Every walk read is taken at the modelled set, so
+a walk posts a stale context again on each read until it is evicted, much as a flood fills the queue with the contexts
+of other sets. The eviction slots of the repeats find the context gone or fresh and leave it. The candidate map is left
+out, so a walk reads on every free edge while the queue has room.
+
+Any live context may reach its age limit before an even cycle, and every copy of it in the pipeline (macros, D register,
+result register and shadow) ages with it. The epoch and the ACL engine act inside the clock rule, and fragments are
+offered in even cycles only, because one offered in an odd cycle would wait for the same grant. Both keep intermediate
+states out of rumur's liveness proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - property
+     - kind
+     - meaning
+   * - a withheld slot's edge carries a slot access
+     - assertion
+     - a withheld slot's even edge carries no slot read, and the odd edge three cycles later no slot write, of either
+       way (design review E1)
+   * - eviction queue overflows
+     - assertion
+     - every post finds an entry free
+   * - a slot is granted while requests wait
+     - liveness
+     - from every state, a state is reachable in which a slot has just been granted or no verdict, eviction or
+       fragment waits (design review E4)
+   * - a waiting verdict is granted, a waiting eviction is granted, a waiting fragment is granted
+     - liveness
+     - from every state, a state is reachable in which the verdict register is empty, the eviction queue is empty or
+       an eviction slot has just been granted, or the ingress register is empty. The queue is popped in order, so
+       the eviction granted is the one at its head
+
+The walker multiplies the states of the release 1.0 model many times over, and rumur proves liveness after the search in
+passes over every state, so the walker is checked in two runs at a smaller size. With each waiting request followed on
+its own, the proof of the two-key run took it past five minutes. That run therefore checks only that some slot is
+granted, and a run with one key follows each request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``walker_slot``
+     - ``walker_slot_one_key``
+   * - datagrams
+     - keys 1 (denied) and 2 (permitted)
+     - key 1, permitted
+   * - generation
+     - one value
+     - one bit
+   * - held fragments per datagram
+     - one, the second drops the datagram
+     - one
+   * - output FIFOs
+     - one entry each
+     - two entries each
+   * - policy queue, drain queue
+     - one entry, one job
+     - one entry, one job
+   * - eviction queue
+     - two entries
+     - four entries, as in the block
+   * - liveness
+     - some slot is granted
+     - each waiting request too
+
+One generation value is enough at two keys, because a context whose request is outstanding is never stale or freed, so
+a verdict always finds its own context. With two entries the queue is quiet exactly when it has room, so only the
+one-key run tells the request as built from the one that waits for room only.
+
+The run ``finding_walker_request`` repeats design review E4 with the request as the plan first had it: high for as
+long as a walk is behind, with no queue term and no spacing. At one key it stops in cycle 47. Key 1's first datagram is
+permitted and completes in way 0, and a last fragment then starts a new context there with one fragment held. That
+context ages. Walk 0 posts it, while the key's next last fragment evicts it, takes way 0 again and is dropped by the
+hold reserve, so way 0 holds a deny. The eviction slot of the post finds that context fresh and leaves it. In cycle 43
+the deny ages, and walk 0 reads and posts it on each of its next free edges. The walker falls behind in cycle 46, and
+from cycle 48 the request is high in every grant cycle. The queue then holds three entries, so walk 0 has no room to
+read, its way still holds a candidate and it cannot step. The request never falls, and neither the evictions nor the
+fragment of key 1 that arrived in cycle 47 are granted again. At two keys, with both ways stale, the same run stops
+after 1,539,560 states in 467 s on one thread, too long for the findings target.
+
+The design passes both runs. At one key, the request also passes with either of its two safeguards taken away: without
+the queue term but spaced (233,327 states), or as a level request that waits for a quiet queue (138,437 states).
+Without the queue term, though, the request takes slots from the evictions and withholds slots that a walk waiting for
+room cannot use, which design review E8 measured when a whole table went stale. The sign-off bench covers E4 with
+``+test=stale_tick``, where a whole table goes stale at one epoch tick under a stream.
+
+The walker runs leave out the BIST hold, the core reset and its sweep, the pace arithmetic and the threshold of eight
+pairs, the candidate map, a second set (so an eviction slot never meets a fragment of another set) and a lag for each
+walk. The visit bound, the rate under attack loads and the stale-table case of design review E8 are rates, not
+orderings, and the white-box bench measures them (``make walker-slot-visit``).
 
 Results
 -------

@@ -34,8 +34,8 @@ take slots of their own in the same pipeline.
    * - ``key_hash``
      - keyed Toeplitz hash of the key and ``ipv6`` bit to a set, in one stage, with a core-domain copy of the secret
    * - ``slot_sched``
-     - grants each two-cycle slot to a verdict, an eviction or a fragment, reserves what the slot will need, and drives the
-       macro address phase
+     - grants each two-cycle slot to a verdict, an eviction or a fragment, or withholds it, reserves what the slot will
+       need, and drives the macro address phase
    * - ``ctx_pipe``
      - reads both ways, forwards the previous slot's result, compares keys, picks the hit, free or stale way, merges
        coverage, decides forward, hold, drop or request, and writes back
@@ -51,7 +51,8 @@ take slots of their own in the same pipeline.
      - merges forwarded and drained descriptors onto ``egr_*`` and freed handles onto ``free_*``, each through an output
        FIFO whose entries the scheduler reserves
    * - ``age_walker``
-     - epoch counter, walks every context and posts stale ones for eviction
+     - epoch counter, walks every context and posts stale ones for eviction, paces the walks and asks for a withheld
+       slot when one falls behind
    * - ``csr_axi``
      - AXI4-Lite slave and registers, on ``ctrl_clk``
    * - ``mbist_ctrl``, ``mbist_collar``
@@ -396,6 +397,16 @@ slot n allocates way 1 of set 17 for a new datagram and slot n+1 carries that da
 way 1, and a fragment of a different datagram in slot n+1 sees way 1 as taken. The forwarding select is a register,
 loaded at the end of R from a comparison of the two set addresses, while slot n is in C.
 
+Grant order
+~~~~~~~~~~~
+
+The grant is decided in the second cycle of each slot. When ``sched_hold`` is high in that cycle the slot is withheld and
+nothing is granted, not even a waiting verdict or eviction. The hold is ``bist_started`` or ``walk_slot_req``, so it is
+high for the whole of a BIST run and for one grant cycle at each request of the age walker (see Aging). A
+withheld slot reads neither way on its even edge and writes neither way on the odd edge three cycles later. Otherwise
+the slot goes to a waiting verdict, then to an eviction from the walker's queue, then to a fragment, each only when what
+it needs can be reserved (below). In release 1.0 the hold is ``bist_block`` and comes from BIST alone.
+
 Scheduler reservations
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -494,11 +505,12 @@ the age of both ways of its set and reclaims a stale way in the same write. A co
 so its way stays taken until the verdict. Without this, a context allocated by a later fragment long before its request
 could age out, be reallocated 16 times and take the late verdict for another datagram.
 
-The walker must come back to every context well within one epoch, so that the 5-bit age cannot wrap unseen. Its bound is
-given in the interface specification, section Aging. Allocation prefers way 0 in even sets and way 1 in odd sets, so that
-the slots' writes, and with them the free edges, are spread over both state macros. Under full load each walk still gets
-only about one edge in four, so reading all 256 words of a way takes about 1,024 cycles on average, and longer where the
-writes lean on one way for a while (1,312 cycles in the minimum-fragment workload, design review I1).
+The walker must come back to every context well within one epoch, so that the 5-bit age cannot wrap unseen. Its bound,
+and its derivation from the pace figures below, are in the interface specification, section Aging. Allocation prefers
+way 0 in even sets and way 1 in odd sets, so that the slots' writes, and with them the free edges, are spread over both
+state macros. Under full load each walk still gets only about one edge in four, so reading all 256 words of a way takes
+about 1,024 cycles on average, and longer where the writes lean on one way for a while (1,312 cycles in the
+minimum-fragment workload, design review I1).
 
 Only a candidate can be stale: a context that is neither free nor waiting for its verdict (state bits 1:0 not free, and
 not state bit 0 with state bit 2). Each way therefore keeps a candidate map in flops, one bit for each pair of sets
@@ -516,9 +528,66 @@ With the map, the walk reads only pairs that hold a candidate or held one since 
 minimum-fragment workload at most a few contexts are candidates at once, because a datagram's context waits for its
 verdict from its first fragment on and is freed by the verdict or the last fragment, and the largest gap between visits
 fell to 195 cycles (``make visit-bound``). Under full load with many candidates, as in a flood of datagrams that never
-send a first fragment, every pair is marked and the walk is again limited to about one edge in four. The white-box
-flood run then measures a largest gap of 1,158 cycles. A stream of fragments of one datagram writes its way in every
-slot, and that way's walk stops until the stream ends (``make visit-flood``, design review I5).
+send a first fragment, every pair is marked and the walk is again limited to about one edge in four. A stream of
+fragments of one datagram writes its way in every slot and leaves that way's walk no edge at all. Free edges alone
+therefore cannot keep the bound, and release 1.1 paces the walks and withholds a slot for them when one falls behind.
+Release 1.0 has no pace pointer, and its largest gaps under these two loads were 1,158 and 6,192 cycles (runs flood1
+and flood2, design review I5).
+
+Pace
+~~~~
+
+Each way has a pace pointer, a 7-bit pair index. A 3-bit counter shared by both ways runs from 0 to 6 while the walker is
+enabled, and on every seventh enabled cycle each pace pointer steps one pair, so it goes round the 128 pairs of its way
+in 896 cycles. The lead of a walk is its pair (``walk_addr[7:1]``) less its pace pointer, as a 7-bit difference. While
+the lead is 2 or more the pace pointer steps in every cycle as well, so it is pulled along and the walk is never more
+than two pairs ahead. The pace never stops the walk, which still reads on every free edge and passes clean pairs at one
+a cycle. The pull only keeps a walk from banking a lead during a quiet spell that a long stream would then use up.
+
+When either walk is eight or more pairs behind (a lead of -8 or less), the enable is high, the eviction queue is empty
+and the spacing counter is zero, the walker raises its registered output ``walk_slot_req``. Empty means that no entry
+is used and that the reads and posts in flight are at most 2, so that the queue has room for them as when a walk asks
+for a read. The request lasts two cycles, the second only if the queue is still empty, so that it covers one grant
+cycle whatever the phase. The spacing counter keeps the next request back for six cycles, so no two withheld slots are
+adjacent. When the request meets the later of its two possible grant cycles, the walk's second read lands in the cycle
+in which the spacing ends, so a walk that still looks eight pairs behind asks again at once and may have one slot
+withheld sooner than it needs. The pace logic adds 21 flops: the two pace pointers, the pace counter, the spacing
+counter and the request.
+
+A lag of more than 64 pairs reads as a lead in the 7-bit difference. The pace pointer is then pulled round to the walk
+and the rest of the lag is given up. Only evictions that keep the queue busy can hold a walk back for the 400 cycles or
+so that this takes (see Withheld slot).
+
+Withheld slot
+~~~~~~~~~~~~~
+
+``walk_slot_req`` holds off the grant like a BIST run (see Grant order). The withheld slot reads neither way on its even
+edge and writes neither way on the odd edge three cycles later, where its own write-back would have landed. The walks
+take those two edges through the unchanged arbitration of ``ctx_pipe``, which grants a walk an edge of its way's state
+macro whenever it asks and the edge is neither a slot's read edge nor a state write. A withheld slot therefore lets each
+walk read a whole pair. The odd edge inside the withheld slot is not free, because it carries the write-back of the
+slot before (design review E1).
+
+No request is made while an eviction is queued. The request outranks evictions, so a walk that stopped on a full
+queue and kept asking would withhold every slot, and the queue would never drain (design review E4). Dropping the
+request only while the queue had no room still let it take about one slot in four from the evictions when a whole
+table went stale at once (design review E8), so the request now waits until the queue is empty. A walk can then fall
+further behind for as long as evictions wait, and queued evictions wait in turn behind verdicts.
+
+The threshold is eight pairs. With the two pairs of the first plan the minimum-fragment workload withheld about 21
+slots and ran at 2.010 cycles a slot, because a walk that needs reads can wait more than 28 cycles for a free edge while
+one way is written in many slots in a row. Without any request the lag reached 3 pairs in that workload and 5 in the
+random test, and eight pairs still keeps the bound (design review E7).
+
+For example, take a stream of one permitted datagram in way 0 of an even set while every context of way 0 is a
+candidate. Every slot of the stream reads both ways on its even edge and writes way 0 on its odd edge, so the walk of
+way 0 stops at its next pair while its pace pointer steps on every 7 cycles. Within about 70 cycles the walk is eight
+pairs behind, ``walk_slot_req`` is raised for two cycles and the next grant cycle grants nothing. The walk of way 0
+reads the first set of its pair on the withheld slot's even edge and the second on the odd edge three cycles later,
+and so moves one pair. From then on each pace step brings one withheld slot, and the walk keeps to its pace: a round of
+128 pairs in 896 cycles, with 128 of the round's 448 slots withheld, so the stream runs at about 2.8 cycles a fragment.
+The walk of way 1, whose way the stream does not write, reads on the stream's odd edges and stays at its pace without
+help.
 
 BIST and test
 -------------
@@ -687,7 +756,7 @@ typical-only SRAM view or on the per-macro power figures.
      - figure
      - against
    * - throughput
-     - 2.0 cycles a slot, 600 M/s
+     - 2.0 cycles a slot, 600 M/s, no slot withheld
      - 595 Mpps of minimum frames
    * - latency, verdict known
      - 6 cycles
@@ -727,6 +796,91 @@ line rate only that 0.8% is left for them, and beyond it each verdict holds the 
 figure ``slot_cycles`` therefore counts every slot in its window (fragments, verdicts and evictions) and must not exceed
 2.0.
 
+A slot withheld for the walker carries nothing (see Aging). The minimum-fragment workload withholds none, because its
+walks keep within eight pairs of their pace on free edges alone. Its ``slot_cycles`` stays at 1.999 and its largest
+visit gaps are 192 and 195 cycles. Loads that keep many contexts able to age, or that write one way in every slot, do
+withhold slots, and each costs the fragment port one slot. The requirements charge slots only to verdicts and evicted
+contexts, so this is a cost that release 1.1 adds. It is the price of keeping the visit bound under such a load
+(design review E2).
+
+The white-box bench of the patched copy (``make walker-slot-visit``) measures it under these attack loads:
+
+- ``flood``: datagrams that never send their first fragment take all 512 contexts, and 3,600 fragments of the 319 that
+  the hold reserve dropped to deny follow back to back,
+- ``hammer``: 16 contexts that can age in each way, then 3,000 copies of one fragment of a datagram in way 0, which
+  the ninth copy drops to deny,
+- ``flood_hammer``: the table filled as in ``flood`` except for the stream's own way, then 1,500 copies of one fragment
+  of a permitted datagram in way 0,
+- ``pause_stream``: as ``flood_hammer``, with an idle pause of 1,800 cycles before the stream (design review E3),
+- ``stale_tick``: the table filled in epoch 0 with ``EPOCH_SHIFT`` 12 and ``AGE_LIMIT`` 2, so that it all goes stale
+  at one epoch tick while a stream of 800 copies runs (design review E4).
+
+The rate counts the cycles between acceptances while fragments are offered without a break. A known-verdict fragment is
+one whose verdict was known when it was accepted, and its wait runs from its acceptance to the first cycle of
+``egr_valid`` or ``free_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 16 16 22
+
+   * - run
+     - fragment rate (cycles per fragment)
+     - withheld slots
+     - longest run of withheld slots
+     - known-verdict wait (cycles)
+     - largest visit gap way 0 / way 1 (cycles)
+   * - ``flood``
+     - 2.098
+     - 210 of 5,407
+     - 1
+     - 8
+     - 952 / 944
+   * - ``hammer``
+     - 2.126
+     - 193 of 3,699
+     - 1
+     - 8
+     - 751 / 192
+   * - ``flood_hammer``
+     - 2.546
+     - 600 of 3,700
+     - 1
+     - 8
+     - 954 / 834
+   * - ``pause_stream``
+     - 2.538
+     - 591 of 4,601
+     - 1
+     - 8
+     - 948 / 810
+   * - ``stale_tick``
+     - 3.188
+     - 266 of 5,556
+     - 1
+     - 1,032
+     - 1,025 / 1,026 (over the bound)
+   * - ``stale_hammer``
+     - 2.176
+     - 100 of 5,189
+     - 1
+     - 10
+     - 889 / 129
+
+The figures are from run visit2 (``make walker-slot-visit`` and ``make walker-slot-storm`` on the patched copy of
+commit 275e34d). Withheld slots are counted against all grant cycles of the run. ``stale_hammer`` lets 24 contexts of
+the streamed way go stale at one tick and checks at the ports that all of them are evicted in time.
+
+``stale_tick`` misses the visit bound by two cycles. All 510 contexts go stale at one tick, every one of them needs an
+eviction slot of its own, and the walk waits for room in the eviction queue, so it cannot clear the table faster than
+510 slots, or 1,020 cycles. A request held off while any eviction is queued keeps the withheld slots out of the way of
+the evictions (with requests dropped only when the queue had no room, this run measured 1,252 and 1,292 cycles). No age
+can wrap in this case, because every context that the walk has not reached yet is already stale, but the bound as
+specified is not met. The run is listed as open.
+
+Way 0 is the streamed way in every run but ``flood``. Requests are at least six cycles apart and each covers one grant
+cycle, so at least two slots are granted between two withheld ones. Release 1.0 withholds no slot for the walker and
+misses the visit bound under ``flood`` and ``hammer`` instead (see Aging).
+
 Latency
 ~~~~~~~
 
@@ -734,6 +888,10 @@ From the pipeline table, a fragment accepted in cycle 0 reaches the egress regis
 The fragment port is ready only in the cycle before a grant decision, so a fragment never waits for the slot phase, and
 without contention every such fragment takes exactly 6 cycles, within the limit of 8 that the parser's buffer is sized
 to. The bench reports the longest case as ``latency_cycles``.
+
+A withheld slot counts as contention too. The minimum-fragment workload withholds none, so its latency is as in release
+1.0. Under an attack load a known-verdict fragment can wait for withheld slots as well as for the verdicts and
+evictions ahead of it, and its longest wait in each run is given in the table of section Throughput.
 
 Compute stage
 ~~~~~~~~~~~~~

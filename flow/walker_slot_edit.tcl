@@ -256,14 +256,9 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Fill cells are taken out for the legalizer and put back where no new cell stands
-set fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    dict set fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
+# fill out for the legalizer
+source $::env(VRU_FLOW)/walker_slot_fill.tcl
+set fill [fill_snapshot $block]
 set held {}
 foreach inst [$block getInsts] {
   if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
@@ -284,72 +279,30 @@ foreach inst $new_insts {
 }
 note "new cells legalized, largest move from the connection mean [expr {$moved_away / 1000.0}] um"
 
-set boxes [lmap inst $new_insts { $inst getBBox }]
-set removed_fill {}
-dict for {name record} $fill {
-  lassign $record master x y orient
-  set cell [$tech_db findMaster $master]
-  set x_max [expr {$x + [$cell getWidth]}]
-  set y_max [expr {$y + [$cell getHeight]}]
-  set overlap 0
-  foreach box $boxes {
-    if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
-      set overlap 1
-      break
-    }
-  }
-  if {$overlap} {
-    lappend removed_fill $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $cell $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-filler_placement -prefix WALKER_SLOT_FILL_ $::env(FILL_CELLS)
-note "fill cells under new cells removed: [llength $removed_fill]"
+set removed_fill [fill_restore $block $fill WALKER_SLOT_FILL_]
+note "fill cells under new cells replaced: [llength $removed_fill]"
 puts $report "removed fill: [lsort $removed_fill]"
 
 # Clock
-# Each new flop joins the leaf net of the nearest released flop that core_clk reaches through
-# buffers and inverters alone, at most three new flops to one leaf.
-proc plain_core_clock {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "core_clk"}]
-    }
-    set source [driver $net]
-    if {$source eq ""} { return 0 }
-    set cell [[$source getMaster] getName]
-    if {![regexp {^(BUF|INV|CKINV|HB)} $cell]} { return 0 }
-    set net [[$source findITerm A] getNet]
-  }
-  return 0
-}
-
+# The new flops join the leaf nets that clock the walk pointers, whose outputs start their paths,
+# so that launch and capture see the same latency. Each flop takes the nearest of those leaves,
+# at most six new flops to one leaf.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {$inst in $new_insts || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {![string match {u_walker.walk_addr*} [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  set key [$net getName]
-  if {![dict exists $leaves $key]} {
-    dict set leaves $key [list [plain_core_clock $net] {}]
-  }
-  if {[lindex [dict get $leaves $key] 0]} {
-    dict set leaves $key [list 1 [concat [lindex [dict get $leaves $key] 1] [list [center $inst]]]]
-  }
+  dict lappend leaves [$net getName] [center $inst]
+}
+if {![dict size $leaves]} {
+  error "walker slot edit: no clock leaf of the walk pointers"
 }
 set leaf_load {}
 foreach flop $new_flops {
   lassign [center $flop] x y
   set best 1e18
   set choice ""
-  dict for {name record} $leaves {
-    lassign $record plain points
-    if {!$plain} continue
-    if {[dict exists $leaf_load $name] && [dict get $leaf_load $name] >= 3} continue
+  dict for {name points} $leaves {
+    if {[dict exists $leaf_load $name] && [dict get $leaf_load $name] >= 6} continue
     foreach point $points {
       set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
       if {$distance < $best} {

@@ -12,9 +12,15 @@ synth -top walker_slot_pace -flatten
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
-# LVT flops, as synthesis maps them, and RVT gates, so that the SLVT share does not grow
+# LVT flops, as synthesis maps them, and LVT and RVT gates under the speed script with a target
+# below the period, since the pace compare lands on flops that the walker's QN nets already load.
+# No SLVT gate is used, so that the SLVT share does not grow.
 dfflibmap -liberty $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -dont_use DFFHQx4*
-abc -D 833 \
+abc -D 500 -script $::env(FLOW_HOME)/scripts/abc_speed.script \
+  -liberty $libs/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  -liberty $libs/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  -liberty $libs/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  -liberty $libs/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   -liberty $libs/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   -liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   -liberty $libs/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \

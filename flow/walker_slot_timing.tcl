@@ -47,18 +47,15 @@ repair {
 
   set cells {}
   foreach inst [$block getInsts] { dict set cells [$inst getName] [eco_cell $inst] }
-  set fill {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      dict set fill [$inst getName] [eco_cell $inst]
-    }
-  }
-  remove_fillers
+  source $::env(VRU_FLOW)/walker_slot_fill.tcl
+  set fill [fill_snapshot $block]
 
   set report [open $reports/walker_slot_repair.rpt w]
   eco_report before $report
   repair_design -verbose
-  repair_timing -setup -setup_margin $::env(WALKER_SLOT_SETUP_MARGIN) -verbose
+  # Rebuffering on this routed database stops in the global router (signal 11 in
+  # GlobalRouter::getPinGridPositions), so setup is repaired by sizing and swaps alone
+  repair_timing -setup -setup_margin $::env(WALKER_SLOT_SETUP_MARGIN) -skip_buffering -verbose
   repair_timing -hold -hold_margin $::env(WALKER_SLOT_HOLD_MARGIN) -verbose
   eco_report repaired $report
 
@@ -79,30 +76,7 @@ repair {
   foreach inst $held { $inst setPlacementStatus PLACED }
 
   # fill back where no changed cell stands
-  set boxes [lmap inst $changed { $inst getBBox }]
-  set removed_fill {}
-  dict for {name record} $fill {
-    lassign $record master x y orient
-    set cell [[ord::get_db] findMaster $master]
-    set x_max [expr {$x + [$cell getWidth]}]
-    set y_max [expr {$y + [$cell getHeight]}]
-    set overlap 0
-    foreach box $boxes {
-      if {$x < [$box xMax] && [$box xMin] < $x_max && $y < [$box yMax] && [$box yMin] < $y_max} {
-        set overlap 1
-        break
-      }
-    }
-    if {$overlap} {
-      lappend removed_fill $name
-      continue
-    }
-    set inst [odb::dbInst_create $block $cell $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement -prefix WALKER_SLOT_REPAIR_FILL_ $::env(FILL_CELLS)
+  set removed_fill [fill_restore $block $fill WALKER_SLOT_REPAIR_FILL_]
   check_placement -verbose
 
   # nets of new, resized or moved cells go to the incremental route
