@@ -5,7 +5,8 @@ Fragments, verdicts, the walker's evictions and the drains of the hold queue all
 one generation, and the slot pipeline reads a context on one edge and writes it two cycles later. We checked these rules
 with two Murphi models before ``ctx_pipe`` was written. The message model treats every slot as one step and follows the
 contexts, the hold pool, the drain queue and the ACL engine. The pipeline model follows the slot pipeline cycle by
-cycle, with its forwarding and the scheduler's reservations. Both models are in ``model/murphi`` and are checked with
+cycle, with its forwarding and the scheduler's reservations, and for release 1.1 also with the age walker's request
+for a withheld slot. Both models are in ``model/murphi`` and are checked with
 rumur, whose generated C is compiled with ``-O2 -mcx16`` and run on two threads.
 
 The models found five faults in the rules as first written. Each is described below with its trace, the rule we adopted,
@@ -269,7 +270,7 @@ states out of rumur's liveness proof.
 
 The walker multiplies the states of the release 1.0 model many times over, and rumur proves liveness after the search in
 passes over every state, so the walker is checked in two runs at a smaller size. With each waiting request followed on
-its own, the proof of the two-key run took it past five minutes. That run therefore checks only that some slot is
+its own, the two-key run took 397 s, most of it in the proof. That run therefore checks only that some slot is
 granted, and a run with one key follows each request.
 
 .. list-table::
@@ -305,6 +306,12 @@ One generation value is enough at two keys, because a context whose request is o
 a verdict always finds its own context. With two entries the queue is quiet exactly when it has room, so only the
 one-key run tells the request as built from the one that waits for room only.
 
+The design passes both runs (see Results). At one key, the request also passes with either of its two safeguards taken
+away: without the queue term but spaced (233,327 states), or as a level request that waits for a quiet queue (138,437
+states). Without the queue term, though, the request takes slots from the evictions and withholds slots that a walk
+waiting for room cannot use, which design review E8 measured when a whole table went stale. The sign-off bench covers E4
+with ``+test=stale_tick``, where a whole table goes stale at one epoch tick under a stream.
+
 The run ``finding_walker_request`` repeats design review E4 with the request as the plan first had it: high for as
 long as a walk is behind, with no queue term and no spacing. At one key it stops in cycle 47. Key 1's first datagram is
 permitted and completes in way 0, and a last fragment then starts a new context there with one fragment held. That
@@ -316,12 +323,6 @@ read, its way still holds a candidate and it cannot step. The request never fall
 fragment of key 1 that arrived in cycle 47 are granted again. At two keys, with both ways stale, the same run stops
 after 1,539,560 states in 467 s on one thread, too long for the findings target.
 
-The design passes both runs. At one key, the request also passes with either of its two safeguards taken away: without
-the queue term but spaced (233,327 states), or as a level request that waits for a quiet queue (138,437 states).
-Without the queue term, though, the request takes slots from the evictions and withholds slots that a walk waiting for
-room cannot use, which design review E8 measured when a whole table went stale. The sign-off bench covers E4 with
-``+test=stale_tick``, where a whole table goes stale at one epoch tick under a stream.
-
 The walker runs leave out the BIST hold, the core reset and its sweep, the pace arithmetic and the threshold of eight
 pairs, the candidate map, a second set (so an eviction slot never meets a fragment of another set) and a lag for each
 walk. The visit bound, the rate under attack loads and the stale-table case of design review E8 are rates, not
@@ -330,36 +331,54 @@ orderings, and the white-box bench measures them (``make walker-slot-visit``).
 Results
 -------
 
-The table gives the runs of ``make model``, on a machine shared with other jobs.
+The table gives the runs of one ``make model``, on two threads of a machine shared with other jobs. For the walker
+runs about half the time is rumur's liveness proof, which runs on one thread after the search.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 15 10 15
+   :widths: 20 32 13 15 8 12
 
    * - run
      - configuration
      - states
+     - rules fired
      - time (s)
      - result
    * - ``context_protocol``
      - five shapes, no reset, no repeated verdict
      - 1,266,834
-     - 50
+     - 6,592,435
+     - 38
      - pass
    * - ``context_reset``
      - one core reset, shapes 0 and 1
      - 684,648
-     - 24
+     - 3,321,057
+     - 18
      - pass
    * - ``context_duplicate``
      - one repeated verdict, shapes 0 and 1
      - 2,002,700
-     - 69
+     - 10,117,136
+     - 53
      - pass
    * - ``slot_pipeline``
-     - as above
+     - release 1.0, as above
      - 3,264,576
-     - 223
+     - 19,003,132
+     - 160
+     - pass
+   * - ``walker_slot``
+     - walker slot, two keys
+     - 1,219,418
+     - 7,157,464
+     - 174
+     - pass
+   * - ``walker_slot_one_key``
+     - walker slot, one key
+     - 144,019
+     - 1,313,326
+     - 37
      - pass
 
 Decisions
@@ -565,16 +584,33 @@ by the constant ``FAULT``, and passes only if every run stops on the property na
      - 8
      - W writes every field but the generation
      - the macros hold the serial state between slots
+   * - ``fault_withheld_eviction``
+     - 9
+     - the hold stops verdicts and fragments but not evictions
+     - a withheld slot's edge carries a slot access
+   * - ``fault_withheld_write``
+     - 10
+     - the result register keeps its write enable when no slot is in C, so W writes the last result again
+     - a withheld slot's edge carries a slot access
+   * - ``fault_room_in_flight``
+     - 11
+     - the queue's room leaves out the reads and posts in flight
+     - eviction queue overflows
+   * - ``fault_verdict_room``
+     - 12
+     - a verdict is granted only while the eviction queue has room
+     - a waiting verdict is granted
 
-The first twelve are faults of ``context_protocol.m``, the rest of ``slot_pipeline.m``. The assertion "handle leaves
+The first twelve are faults of ``context_protocol.m``, the rest of ``slot_pipeline.m``, and faults 9 to 12 run at the
+size of ``walker_slot_one_key``. The assertion "handle leaves
 twice" backs up the handle check of the pool structure, which caught a second leave first in every fault we tried.
 
 Running the models
 ------------------
 
-``make model`` at the top level runs ``make -C model/murphi model``, which builds and runs the four passing runs.
-``make -C model/murphi model-findings`` repeats the traces of the findings with the rules as first written, on one thread
-so that each trace is the same every time. ``make -C model/murphi model-faults`` runs the deliberate faults. Every run
+``make model`` at the top level runs ``make -C model/murphi model``, which builds and runs the six passing runs.
+``make -C model/murphi model-findings`` repeats the traces of the findings with the rules as first written, and the
+walker request of design review E4, on one thread so that each trace is the same every time. ``make -C model/murphi model-faults`` runs the deliberate faults. Every run
 goes through ``model/murphi/run_model.sh``, which copies a model to ``build/murphi`` with its constants set, runs rumur
 and the C compiler, and runs the verifier with a time limit of 600 s (``MODEL_TIME_LIMIT``) on two threads
 (``MODEL_THREADS``). It prints one line per run (``MODEL PASS``, ``MODEL CAUGHT`` or ``MODEL FAIL``) and keeps the trace

@@ -15,6 +15,27 @@ const
   -- cycle. The finding target sets this false to repeat the first trace.
   DRAIN_COUNTS_GRANT : true;
 
+  -- Release 1.1: the age walker with its eviction queue and eviction slots,
+  -- and the walker's slot request with the scheduler's hold. False keeps the
+  -- model as adopted for v1.0, which leaves aging out.
+  WALKER_SLOT : false;
+  QUEUE_DEPTH : 4;
+  SLOT_SPACING : 5;
+  -- range of the walker's choices in the clock rule
+  WALKER_CHOICES : (WALKER_SLOT ? 1 : 0);
+
+  -- The request as built is made only while no eviction is queued and the
+  -- walk reads in flight leave room in the queue. It lasts two cycles, then
+  -- waits SLOT_SPACING cycles. The finding target sets both false to repeat
+  -- the plan's first version, a level request for as long as a walk is behind.
+  REQUEST_NEEDS_QUIET : true;
+  REQUEST_SPACED : true;
+
+  -- rumur's liveness proof takes long when each waiting request is followed
+  -- on its own. False keeps only the check that some slot is granted while
+  -- requests wait.
+  EACH_REQUEST : true;
+
   -- Deliberate faults for the Makefile's fault target; 0 is the design.
   FAULT : 0;
 
@@ -30,15 +51,17 @@ type
   Claim : enum { POLICY, OUTPUTS, JOB };
 
   Shape : enum { FIRST, LAST };
-  Kind : enum { FRAGMENT, VERDICT };
+  Kind : enum { FRAGMENT, VERDICT, EVICTION };
   Verdict : enum { FREE, PENDING, PERMIT, DENY };
 
   -- One way of the set as the lookup macros hold it. The generation stays
-  -- when the way is free.
+  -- when the way is free. aged stands for an age field that has reached
+  -- AGE_LIMIT at the present epoch.
   Word : record
     state : Verdict;
     gen : Gen;
     key : Key;
+    aged : boolean;
     outstanding : boolean;
     covered : array [Part] of boolean;
     held : Held;
@@ -116,6 +139,18 @@ var
   free_count : 0..FIFO_DEPTH;
   inside : Inside;
 
+  -- Age walker, one walk a way, every walk read taken at the modelled set
+  behind : boolean;
+  read_pending : array [Way] of boolean;
+  read_stale : array [Way] of boolean;
+  post : array [Way] of boolean;
+  queue : array [0..QUEUE_DEPTH - 1] of Way;
+  queue_used : 0..QUEUE_DEPTH;
+  slot_wait : 0..SLOT_SPACING;
+  walk_slot_req : boolean;
+  young_withheld : boolean;
+  old_withheld : boolean;
+
 -- Helpers
 
 function BankOf(e : Entry) : Bank;
@@ -190,7 +225,10 @@ begin
   if isundefined(a.key) | isundefined(a.outstanding) | isundefined(a.held) then
     return false;
   end;
-  if a.key != b.key | a.outstanding != b.outstanding | a.held != b.held then
+  if isundefined(a.aged) | isundefined(b.aged) then
+    return false;
+  end;
+  if a.key != b.key | a.aged != b.aged | a.outstanding != b.outstanding | a.held != b.held then
     return false;
   end;
   if a.covered[0] != b.covered[0] | a.covered[1] != b.covered[1] then
@@ -206,11 +244,49 @@ procedure Vacate(var word : Word);
 begin
   word.state := FREE;
   undefine word.key;
+  undefine word.aged;
   undefine word.outstanding;
   undefine word.covered;
   undefine word.held;
   undefine word.head;
   undefine word.tail;
+end;
+
+-- A context with its request outstanding is never stale
+function Candidate(word : Word) : boolean;
+begin
+  if word.state = FREE then
+    return false;
+  end;
+  return !word.outstanding;
+end;
+
+function Stale(word : Word) : boolean;
+begin
+  if !Candidate(word) then
+    return false;
+  end;
+  return word.aged;
+end;
+
+procedure Age(var word : Word);
+begin
+  if !isundefined(word.state) then
+    if word.state != FREE then
+      word.aged := true;
+    end;
+  end;
+end;
+
+function Ageable(word : Word) : boolean;
+begin
+  if isundefined(word.state) then
+    return false;
+  end;
+  if word.state = FREE then
+    return false;
+  end;
+  return !word.aged;
 end;
 
 -- Context operations of one slot, on the table that the slot sees
@@ -270,32 +346,57 @@ begin
   return !(HasFree(0) & HasFree(1));
 end;
 
+-- A stale hit counts as free. The slot evicts a stale hit and a stale way
+-- that it replaces, so it may write both ways.
 procedure Fragment(var t : Table; var s : Slot; var write : array [Way] of boolean);
 var w : Way;
 var placed : boolean;
+var hit : array [Way] of boolean;
+var stale : array [Way] of boolean;
+var usable : array [Way] of boolean;
 begin
   placed := false;
   for v : Way do
+    hit[v] := false;
     if t[v].state != FREE then
-      if t[v].key = s.key then
-        w := v;
-        placed := true;
-      end;
+      hit[v] := t[v].key = s.key;
+    end;
+    stale[v] := Stale(t[v]);
+    usable[v] := t[v].state = FREE | hit[v] & stale[v];
+    if hit[v] & !stale[v] then
+      w := v;
+      placed := true;
     end;
   end;
   if !placed then
     for v : Way do
-      if !placed & t[v].state = FREE then
+      if !placed & usable[v] then
         w := v;
         placed := true;
-        t[w].gen := (t[w].gen + 1) % GENERATIONS;
-        t[w].state := PENDING;
-        t[w].key := s.key;
-        t[w].outstanding := false;
-        t[w].covered[0] := false;
-        t[w].covered[1] := false;
-        t[w].held := 0;
       end;
+    end;
+    for v : Way do
+      if !placed & stale[v] then
+        w := v;
+        placed := true;
+      end;
+    end;
+    if placed then
+      for v : Way do
+        if stale[v] & (hit[v] | v = w) then
+          Drain(t[v], s, false);
+          Vacate(t[v]);
+          write[v] := true;
+        end;
+      end;
+      t[w].gen := (t[w].gen + 1) % GENERATIONS;
+      t[w].state := PENDING;
+      t[w].key := s.key;
+      t[w].aged := false;
+      t[w].outstanding := false;
+      t[w].covered[0] := false;
+      t[w].covered[1] := false;
+      t[w].held := 0;
     end;
   end;
   if !placed then
@@ -350,6 +451,16 @@ begin
   end;
 end;
 
+-- An eviction reads its way again and evicts it only if it is still stale
+procedure EvictionSlot(var t : Table; var s : Slot; var write : array [Way] of boolean);
+begin
+  if Stale(t[s.way]) then
+    write[s.way] := true;
+    Drain(t[s.way], s, false);
+    Vacate(t[s.way]);
+  end;
+end;
+
 procedure Compute(var t : Table; var s : Slot; var write : array [Way] of boolean);
 begin
   for w : Way do
@@ -368,6 +479,8 @@ begin
     Fragment(t, s, write);
   case VERDICT:
     VerdictSlot(t, s, write);
+  case EVICTION:
+    EvictionSlot(t, s, write);
   end;
 end;
 
@@ -405,20 +518,117 @@ begin
   egress_count := 0;
   free_count := 0;
   inside := 0;
+  behind := false;
+  for w : Way do
+    read_pending[w] := false;
+    post[w] := false;
+  end;
+  undefine read_stale;
+  undefine queue;
+  queue_used := 0;
+  slot_wait := 0;
+  walk_slot_req := false;
+  young_withheld := false;
+  old_withheld := false;
+end;
+
+-- Eviction queue room, counting the walk reads and posts in flight
+function Room() : boolean;
+var in_flight : 0..4;
+begin
+  in_flight := 0;
+  for w : Way do
+    if read_pending[w] then
+      in_flight := in_flight + 1;
+    end;
+    if post[w] then
+      in_flight := in_flight + 1;
+    end;
+  end;
+  if FAULT = 11 then
+    return queue_used <= QUEUE_DEPTH - 2;
+  end;
+  return queue_used + in_flight <= QUEUE_DEPTH - 2;
+end;
+
+-- Walk reads on the edges that no slot uses for the way
+function SlotRead() : boolean;
+begin
+  return !odd & Live(young);
+end;
+
+function SlotWrite(w : Way) : boolean;
+begin
+  return odd & (Live(old) | FAULT = 10) & written[w];
+end;
+
+function WalkReads(w : Way) : boolean;
+begin
+  return WALKER_SLOT & Room() & !SlotRead() & !SlotWrite(w);
+end;
+
+function WalkSteps(w : Way) : boolean;
+begin
+  return WalkReads(w) | !Candidate(ram[w]);
+end;
+
+-- ACL engine and epoch
+
+procedure Answer();
+begin
+  verdict := policy[0];
+  verdict_valid := true;
+  if policy_count = 2 then
+    policy[0] := policy[1];
+  end;
+  undefine policy[policy_count - 1];
+  policy_count := policy_count - 1;
+end;
+
+-- Any live context may reach its age limit, and every copy of it in the
+-- pipeline ages with it.
+function MayAge(w : Way) : boolean;
+begin
+  return Ageable(ram[w]) | Ageable(shadow[w]) | Ageable(macro_out[w]) | Ageable(result[w]);
+end;
+
+procedure AgeWay(w : Way);
+begin
+  Age(ram[w]);
+  Age(shadow[w]);
+  Age(macro_out[w]);
+  Age(result[w]);
 end;
 
 -- Core clock. Every decision is taken from the registered state, then all
 -- registers are updated together. egress_ready and free_ready are the ports'
 -- ready inputs in this cycle; arrival_key (0 for none) and arrival_shape give
 -- the fragment that the parser offers to the ingress register.
+--
+-- With the walker, falls_behind puts a walk eight pairs behind its pace for
+-- the next cycle, in place of the pace pointers. Only a step of a walk
+-- shortens its lag, and one bit stands for both walks, so the walker stays
+-- behind until both walks step in one cycle. A walk steps when it reads its
+-- way or its way holds no candidate (a clean pair that it may pass). answers
+-- moves a verdict from the ACL engine, and ages brings the contexts of the
+-- ways in its bits to their age limit, both before an even cycle. Fragments
+-- are offered in even cycles only, because one offered in an odd cycle would
+-- wait for the same grant.
 
 ruleset egress_ready : boolean do
 ruleset free_ready : boolean do
 ruleset arrival_key : 0..KEYS do
 ruleset arrival_shape : Shape do
+ruleset falls_behind : 0..WALKER_CHOICES do
+ruleset answers : 0..WALKER_CHOICES do
+ruleset ages : 0..3 * WALKER_CHOICES do
   rule "clock"
     (arrival_key = 0 & arrival_shape = FIRST | arrival_key != 0 & !ingress_valid)
     & (!egress_ready | egress_count > 0) & (!free_ready | free_count > 0)
+    & (!WALKER_SLOT | arrival_key = 0 | !odd)
+    & (falls_behind = 0 | !behind | WalkSteps(0) & WalkSteps(1))
+    & (answers = 0 | !odd & policy_count > 0 & !verdict_valid)
+    & (ages = 0 | !odd & (ages % 2 = 0 | MayAge(0)) & (ages < 2 | MayAge(1)))
   ==>
   var view : Table;
   var write : array [Way] of boolean;
@@ -432,12 +642,32 @@ ruleset arrival_shape : Shape do
   var egress_push : 0..2;
   var free_push : 0..2;
   var previous_gen : Gen;
+  var withheld : boolean;
+  var queue_room : boolean;
+  var quiet : boolean;
+  var raise : boolean;
+  var slot_read : boolean;
+  var slot_write : array [Way] of boolean;
+  var walk_grant : array [Way] of boolean;
+  var walk_steps : array [Way] of boolean;
+  var pop : 0..1;
   begin
     egress_push := 0;
     free_push := 0;
     busy := false;
     granted := false;
+    withheld := false;
+    pop := 0;
     undefine grant;
+
+    if answers = 1 then
+      Answer();
+    end;
+    for w : Way do
+      if (ages / (1 << w)) % 2 = 1 then
+        AgeWay(w);
+      end;
+    end;
 
     -- C stage of the old slot, with the previous slot's result forwarded
     if !odd & Live(old) then
@@ -459,18 +689,32 @@ ruleset arrival_shape : Shape do
       shadow := view;
     end;
 
-    -- Grant for the next slot, counting the two slots in flight
+    -- Grant for the next slot, counting the two slots in flight. While the
+    -- walker's request is high nothing is granted.
     if odd then
-      if verdict_valid & job_count + InFlight(JOB) < JOBS then
-        grant.kind := VERDICT;
-        grant.way := verdict.way;
-        grant.gen := verdict.gen;
-        grant.key := verdict.key;
-        grant.policy := false;
-        grant.outputs := false;
-        grant.job := true;
-        granted := true;
-      elsif ingress_valid & HasFree(0) & HasFree(1)
+      withheld := walk_slot_req;
+      if verdict_valid then
+        if !withheld & job_count + InFlight(JOB) < JOBS & (FAULT != 12 | Room()) then
+          grant.kind := VERDICT;
+          grant.way := verdict.way;
+          grant.gen := verdict.gen;
+          grant.key := verdict.key;
+          grant.policy := false;
+          grant.outputs := false;
+          grant.job := true;
+          granted := true;
+        end;
+      elsif queue_used > 0 then
+        if (!withheld | FAULT = 9) & job_count + InFlight(JOB) < JOBS then
+          grant.kind := EVICTION;
+          grant.way := queue[0];
+          grant.policy := false;
+          grant.outputs := false;
+          grant.job := true;
+          granted := true;
+          pop := 1;
+        end;
+      elsif !withheld & ingress_valid & HasFree(0) & HasFree(1)
             & (ingress_shape != FIRST | policy_count + InFlight(POLICY) < POLICY_DEPTH)
             & egress_count + InFlight(OUTPUTS) < FIFO_DEPTH
             & free_count + InFlight(OUTPUTS) < FIFO_DEPTH
@@ -511,6 +755,76 @@ ruleset arrival_shape : Shape do
       end;
     end;
 
+    for w : Way do
+      slot_write[w] := SlotWrite(w);
+    end;
+
+    if WALKER_SLOT then
+      -- Walk reads
+      slot_read := SlotRead();
+      queue_room := Room();
+      for w : Way do
+        walk_grant[w] := WalkReads(w);
+        walk_steps[w] := WalkSteps(w);
+      end;
+      if !odd & young_withheld then
+        assert !slot_read "a withheld slot's edge carries a slot access";
+      end;
+      if odd & old_withheld then
+        assert !slot_write[0] & !slot_write[1] "a withheld slot's edge carries a slot access";
+      end;
+
+      -- Slot request
+      quiet := (queue_used = 0 & queue_room) | !REQUEST_NEEDS_QUIET;
+      raise := behind & quiet & slot_wait = 0;
+      if REQUEST_SPACED then
+        walk_slot_req := raise | quiet & slot_wait = SLOT_SPACING;
+        if raise then
+          slot_wait := SLOT_SPACING;
+        elsif slot_wait > 0 then
+          slot_wait := slot_wait - 1;
+        end;
+      else
+        walk_slot_req := raise;
+      end;
+
+      -- Eviction queue, posts behind the entry that a grant pops
+      assert queue_used - pop + (post[0] ? 1 : 0) + (post[1] ? 1 : 0) <= QUEUE_DEPTH
+        "eviction queue overflows";
+      if pop = 1 then
+        for i : 0..QUEUE_DEPTH - 2 do
+          if i + 1 < queue_used then
+            queue[i] := queue[i + 1];
+          end;
+        end;
+        undefine queue[queue_used - 1];
+        queue_used := queue_used - 1;
+      end;
+      for w : Way do
+        if post[w] then
+          queue[queue_used] := w;
+          queue_used := queue_used + 1;
+        end;
+      end;
+
+      -- Walk registers and lag
+      if walk_steps[0] & walk_steps[1] then
+        behind := false;
+      end;
+      if falls_behind = 1 then
+        behind := true;
+      end;
+      for w : Way do
+        post[w] := read_pending[w] & read_stale[w];
+        read_pending[w] := walk_grant[w];
+        if walk_grant[w] then
+          read_stale[w] := Stale(ram[w]);
+        else
+          undefine read_stale[w];
+        end;
+      end;
+    end;
+
     -- Register updates
 
     if !odd then
@@ -524,7 +838,7 @@ ruleset arrival_shape : Shape do
           end;
         end;
         undefine macro_out;
-      else
+      elsif FAULT != 10 then
         for w : Way do
           written[w] := false;
         end;
@@ -574,16 +888,16 @@ ruleset arrival_shape : Shape do
       end;
 
       -- W stage: the result is written on this odd edge
-      if Live(old) then
-        for w : Way do
-          if written[w] then
-            previous_gen := ram[w].gen;
-            ram[w] := result[w];
-            if FAULT = 8 then
-              ram[w].gen := previous_gen;
-            end;
+      for w : Way do
+        if slot_write[w] then
+          previous_gen := ram[w].gen;
+          ram[w] := result[w];
+          if FAULT = 8 then
+            ram[w].gen := previous_gen;
           end;
         end;
+      end;
+      if Live(old) then
         if old.append then
           next_entry[old.append_entry] := old.append_next;
         end;
@@ -656,6 +970,8 @@ ruleset arrival_shape : Shape do
     -- Slots advance on the odd edge
     if odd then
       old := young;
+      old_withheld := young_withheld;
+      young_withheld := withheld;
       if granted then
         young := grant;
       else
@@ -668,21 +984,19 @@ end;
 end;
 end;
 end;
+end;
+end;
+end;
 
 -- ACL engine. It answers between an odd and an even edge only, which keeps
--- its interleavings with the clock few.
+-- its interleavings with the clock few. With the walker modelled it answers
+-- inside the clock rule, as does the epoch.
 
 rule "ACL answers"
-  odd = false & policy_count > 0 & !verdict_valid
+  !WALKER_SLOT & odd = false & policy_count > 0 & !verdict_valid
 ==>
 begin
-  verdict := policy[0];
-  verdict_valid := true;
-  if policy_count = 2 then
-    policy[0] := policy[1];
-  end;
-  undefine policy[policy_count - 1];
-  policy_count := policy_count - 1;
+  Answer();
 end;
 
 -- Hold pool ownership and handle conservation
@@ -789,4 +1103,20 @@ invariant "the macros hold the serial state between slots"
   Live(old) | forall w : Way do SameWord(ram[w], shadow[w]) end;
 
 liveness "a waiting fragment or verdict is granted"
-  !ingress_valid & !verdict_valid;
+  WALKER_SLOT | !ingress_valid & !verdict_valid;
+
+-- With the walker each waiting request is followed on its own, which keeps
+-- rumur's liveness proof shorter than one property for all of them. The
+-- eviction queue is popped in order, so the next eviction slot takes its head.
+
+liveness "a slot is granted while requests wait"
+  !WALKER_SLOT | Live(young) | !ingress_valid & !verdict_valid & queue_used = 0;
+
+liveness "a waiting verdict is granted"
+  !WALKER_SLOT | !EACH_REQUEST | !verdict_valid;
+
+liveness "a waiting eviction is granted"
+  !WALKER_SLOT | !EACH_REQUEST | queue_used = 0 | Live(young) & young.kind = EVICTION;
+
+liveness "a waiting fragment is granted"
+  !WALKER_SLOT | !EACH_REQUEST | !ingress_valid;
