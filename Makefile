@@ -32,7 +32,7 @@ ci:
 # signoff in every mode with the minimum-fragment workload's power, power and drop again with BIST
 # on all ten macros, and the project's own checks; then the same for the walker slot ECO of
 # release 1.1 on that database. Every step runs; the target fails if any of them failed.
-signoff: finish eco-db walker-slot-synth walker-slot-db
+signoff: finish eco-db walker-slot-synth walker-slot-reference walker-slot-db
 	@status=0; \
 	$(MAKE) eco-check || status=1; \
 	signoff run signoff/vru.toml --out build/signoff/vru -j $(THREADS) || status=1; \

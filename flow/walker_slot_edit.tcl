@@ -6,6 +6,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
+# With WALKER_SLOT_NETLIST_ONLY set, the same edit is made to the released synthesis netlist,
+# with plain flops, and the result is only written as Verilog
+set netlist_only [expr {[info exists ::env(WALKER_SLOT_NETLIST_ONLY)] && $::env(WALKER_SLOT_NETLIST_ONLY)}]
+
 read_db $::env(WALKER_SLOT_SOURCE)
 set block [ord::get_db_block]
 set tech_db [ord::get_db]
@@ -148,9 +152,11 @@ set walker_anchor [center [released_inst "u_walker.used\[0\]\$_SDFF_PN0_"]]
 set reset_nets [buffered [tree_root [[[released_inst {u_sched.loaded$_DFF_P_}] findITerm D] getNet]]]
 set reset_net [nearest_net $reset_nets $walker_anchor]
 note "reset: net [$reset_net getName] of [llength $reset_nets] in the core reset tree"
-set scan_nets [buffered [[$block findBTerm scan_en] getNet]]
-set scan_enable [nearest_net $scan_nets $walker_anchor]
-note "scan enable: net [$scan_enable getName] of [llength $scan_nets] in the scan_en tree"
+if {!$netlist_only} {
+  set scan_nets [buffered [[$block findBTerm scan_en] getNet]]
+  set scan_enable [nearest_net $scan_nets $walker_anchor]
+  note "scan enable: net [$scan_enable getName] of [llength $scan_nets] in the scan_en tree"
+}
 dict set inputs rst_n 0 $reset_net
 
 # bit numbers of yosys to nets
@@ -179,7 +185,7 @@ set new_flops {}
 dict for {name cell} [dict get $pace cells] {
   set type [dict get $cell type]
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $type -> size flavour]} {
-    set master [$tech_db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
+    set master [$tech_db findMaster [expr {$netlist_only ? $type : "SDFHx${size}_ASAP7_75t_${flavour}"}]]
     set inst_name [escaped "u_walker.$name"]
   } else {
     set master [$tech_db findMaster $type]
@@ -204,6 +210,18 @@ dict for {name cell} [dict get $pace cells] {
   }
 }
 note "cells added: [llength $new_insts], of them [llength $new_flops] scan flops"
+
+if {$netlist_only} {
+  set clock [[[released_inst "u_walker.walk_addr\[0\]\$_SDFF_PN0_"] findITerm CLK] getNet]
+  foreach inst $new_insts {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      [$inst findITerm CLK] connect $clock
+    }
+  }
+  write_verilog $::env(WALKER_SLOT_NETLIST_ONLY_OUT)
+  close $report
+  exit
+}
 
 # Placement
 # Each new cell starts at the mean of the cells that it connects to, with the released cells

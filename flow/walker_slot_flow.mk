@@ -14,7 +14,7 @@ WALKER_SLOT_ORFS = $(ORFS) FLOW_VARIANT=$(WALKER_SLOT_VARIANT) NUM_CORES=$(ECO_C
 	WALKER_SLOT_SETUP_MARGIN=$(WALKER_SLOT_SETUP_MARGIN) WALKER_SLOT_HOLD_MARGIN=$(WALKER_SLOT_HOLD_MARGIN)
 WALKER_SLOT_RUN = $(WALKER_SLOT_ORFS) run
 
-.PHONY: walker-slot-synth walker-slot-pace walker-slot-edit walker-slot-route walker-slot-repair \
+.PHONY: walker-slot-synth walker-slot-reference walker-slot-pace walker-slot-edit walker-slot-route walker-slot-repair \
 	walker-slot-finish walker-slot-db walker-slot-check
 
 # The patched copy's synthesis, the equivalence reference of the edited netlist (files.synth)
@@ -22,6 +22,15 @@ walker-slot-synth: walker-slot-src
 	$(ORFS) FLOW_VARIANT=$(WALKER_SLOT_VARIANT) \
 	  VRU_RTL_FILES="$(abspath $(WALKER_SLOT_FILES))" \
 	  $(WALKER_SLOT_RESULTS)/1_2_yosys.v
+
+# The equivalence reference (files.synth): the released synthesis with the pace netlist merged
+# by the same edit. A fresh synthesis of the patched copy (walker-slot-synth) restructures the
+# hash's XOR trees, and equiv leaves its 32 partial-sum registers undecided against it.
+walker-slot-reference: walker-slot-pace
+	$(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_edit.tcl RUN_LOG_NAME_STEM=1_3_walker_slot_reference \
+	  WALKER_SLOT_SOURCE=$(FLOW_RESULTS)/1_synth.odb WALKER_SLOT_PACE=$(WALKER_SLOT_RESULTS)/walker_slot_pace \
+	  WALKER_SLOT_NETLIST_ONLY=1 WALKER_SLOT_NETLIST_ONLY_OUT=$(WALKER_SLOT_RESULTS)/1_3_walker_slot_reference.v \
+	  REPORTS_DIR=$(WALKER_SLOT_REPORTS)/reference
 
 # gate netlist of the pace logic
 walker-slot-pace:

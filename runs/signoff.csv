@@ -14,3 +14,30 @@ vru,setup_slack_ns,0.011687
 vru,synth_cells,46063
 vru,timed_endpoints,69302
 vru,wire_length_um,461401
+vru-walker_slot,bench_flood_frag_cycles,2.098
+vru-walker_slot,bench_flood_hammer_frag_cycles,2.546
+vru-walker_slot,bench_flood_hammer_wait_cycles,8
+vru-walker_slot,bench_flood_wait_cycles,8
+vru-walker_slot,bench_hammer_frag_cycles,2.126
+vru-walker_slot,bench_hammer_wait_cycles,8
+vru-walker_slot,bench_latency_cycles,6
+vru-walker_slot,bench_pause_stream_frag_cycles,2.538
+vru-walker_slot,bench_pause_stream_wait_cycles,8
+vru-walker_slot,bench_slot_cycles,1.999
+vru-walker_slot,bench_stale_hammer_frag_cycles,2.176
+vru-walker_slot,bench_stale_hammer_wait_cycles,10
+vru-walker_slot,bench_stale_tick_frag_cycles,3.188
+vru-walker_slot,bench_stale_tick_wait_cycles,1032
+vru-walker_slot,cell_area_um2,7209.78
+vru-walker_slot,core_area_um2,35055.7
+vru-walker_slot,die_area_um2,35932.6
+vru-walker_slot,excepted_endpoints,832
+vru-walker_slot,exceptions,17
+vru-walker_slot,hold_slack_ns,0.002683
+vru-walker_slot,max_delays_ns,10.833
+vru-walker_slot,period_ns,0.833
+vru-walker_slot,power_mw,66.3097
+vru-walker_slot,setup_slack_ns,0.005703
+vru-walker_slot,synth_cells,46310
+vru-walker_slot,timed_endpoints,69491
+vru-walker_slot,wire_length_um,463007

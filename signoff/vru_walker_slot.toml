@@ -14,8 +14,13 @@ variant = "walker_slot"
 stage = "6_final"
 workload = "test=workload"
 
+# files.synth is the released synthesis with the pace netlist merged by the ECO's own edit (make
+# walker-slot-reference). Against a fresh synthesis of the patched copy (make walker-slot-synth),
+# whose ABC run restructures the hash's 75-input XOR trees, equiv left the 32 registers of
+# u_sched.a_frag_parts undecided (run wsign1). The rtl check proves the pace registers against the
+# patched RTL itself.
 [files]
-synth = "build/flow/results/asap7/vru/walker_slot/1_2_yosys.v"
+synth = "build/flow/results/asap7/vru/walker_slot/1_3_walker_slot_reference.v"
 odb = "build/flow/results/asap7/vru/$variant/$stage.odb"
 gds = "build/flow/results/asap7/vru/$variant/6_final.gds"
 
@@ -24,6 +29,8 @@ gds = "build/flow/results/asap7/vru/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/vru/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_walker.pace*", "u_walker.slot_wait*", "u_walker.walk_slot_req*"]
+reason = "the 21 flops of the pace logic (two pace pointers, the pace counter, the spacing counter and walk_slot_req) are new sinks of the core_clk leaves that clock the walk pointers; no clock buffer was added, moved or resized, and no released cell was moved or resized"
 
 # modes
 [[mode]]
