@@ -379,3 +379,24 @@ fail: a pin moved by one pitch along its edge (which the LEF check alone passes)
 removed, the outline one row taller, a setup or clock-to-output figure moved by 2.5 ps, an input capacitance raised by
 1.5 fF, a port without its arcs, two flops exchanged in a chain, a flop moved into the middle of another chain and a
 flop left off the chains. A clock-to-output figure moved by 1.5 ps, a flop moved at a seam and a flop added must pass.
+
+Changes found in run handoff2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run handoff2 compared the views of the ECO database of run ws2 with those of release 1.0. Both sets pass their own
+checks. The changes are these, and the first two are open.
+
+- LEF abstract: outline, all 1,127 pins and the pin order along every edge are equal. The obstructions grow. The
+  ECO's route rerouted the nets that cross the new cells on M1, V1 and M2, and some of them now run on M2 to M7
+  where release 1.0 drew nothing: about 1 um2 more on M2, 6 on M3, 16 on M4, 99 on M5, 117 on M6 and 52 on M7. A
+  top that routed over those places of the v1.0 block must route them again.
+- Timing models: 35 port figures at SS and 24 at FF move by more than 2 ps. The largest is ``scan_out[6]``
+  clock-to-output, +24.6 ps at SS, whose net the route changed. ``scan_out[4]`` gets 7.1 ps faster and ``scan_in[7]``
+  needs 3.2 ps more setup. Of the functional ports, ``frag_data[305]`` needs 6.0 ps more setup at SS,
+  ``frag_data[299]`` 2.2 ps more, and ``acl_req_data[149]`` and ``acl_req_valid`` leave up to 3.2 ps later. Every
+  port still meets its budget in sign-off (run wsign2). The full lists are ``models.txt`` and
+  ``models_<mode>_<corner>.txt`` of the run.
+- Scan chains: every released cell keeps its chain and its shift order. The 21 new flops go into chains 3 (1), 4 (1),
+  5 (8), 6 (3) and 7 (8), so the chains hold 424 to 432 flops, and the ``scan_out`` polarity of chains 3, 4 and 6
+  inverts because each gained an odd number of flops. The 39 scan inputs and ports with another driver are listed in
+  ``scan.txt``.

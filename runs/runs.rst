@@ -113,4 +113,21 @@ release2    6b6e9c1+  signoff run --release with the own row          eco11.rst
                       visit-flood in signoff/pending: SIGNOFF PASS
 ci14        7ee20ba   make ci on a clean clone, 8 threads: pass,      this table
                       632 s
+signoff11   3085ffd   make finish eco-db and signoff run on a new     walker_slot1.rst
+                      machine: SIGNOFF PASS, 29 passed, v1.0's figures
+visit2      275e34d   make walker-slot-visit: every run keeps the     walker_slot1.rst
+                      bound (flood 952, hammer 751); stale_tick 1,026
+ws1         275e34d+  walker slot edit and route: 0 DRC; setup -40.5  walker_slot1.rst
+                      ps at SS on the pace compare; repair crashed
+ws2         3d1e023   walker slot with LVT gates, walk pointer        walker_slot1.rst
+                      leaves: 0 DRC, one hold buffer, +5.7 ps setup
+wsign1      3d1e023   signoff run on ws2: equiv undecided on 32 hash  walker_slot1.rst
+                      registers, frozen on 21 new clock sinks
+wsign2      7a6677d   signoff run --record on ws2 with the merged     walker_slot1.rst
+                      reference and except list: SIGNOFF PASS, 29
+handoff2    7a6677d   make handoff-walker-slot: views and checks      walker_slot1.rst
+                      pass; LEF obstructions and 35 model figures
+                      differ from v1.0
+wsrelease1  7a6677d   signoff run --release on ws2: SIGNOFF PASS, 30  walker_slot1.rst
+                      passed
 =========== ========= =============================================== =========================

@@ -75,6 +75,45 @@ signoff9, RTL of 277bb30), is `runs/eco11.rst`. Figures of earlier layouts (eco7
 | `make signoff` from a clean checkout of the release commit | SIGNOFF PASS and every own check | SIGNOFF PASS, 28 passed; every own check passes; the record check within 2% of `runs/signoff.csv` | e96b274, signoff10 | met |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock compared); the same with the own row `visit-flood` in `signoff/pending` | e96b274, release1; 6b6e9c1 and that row, release2 | met |
 
+## Release 1.1: the walker slot
+
+Release 1.1 fixes design review I5 as a functional ECO on the released database: a pace pointer per way, and a slot
+withheld for a walk that falls eight pairs behind it (specification, section Aging; `doc/changes.rst`). `rtl/` and
+`tb/` stay as released, the RTL and bench change is the patch in `eco/walker_slot/`, and the layout is the flow variant
+`walker_slot`, which edits the released database and routes only what the edit touched (`runs/walker_slot1.rst`,
+picture `runs/walker_slot1_routed.png`). Its configuration `signoff/vru_walker_slot.toml` has the same locked limits
+and a `[frozen]` table that holds it to release 1.0's ports, pins, outline, placement and clock tree.
+
+**Release 1.1 is not signed off yet.** Its layout gives SIGNOFF PASS (run wsign2), `signoff run --release` on the ECO
+configuration passes (run wsrelease1), and every own check passes, but `make signoff` has not yet run from a clean
+checkout, and two items are open: the hand-off views differ from release 1.0's in LEF obstructions and timing-model
+port figures, and a table that goes stale at one epoch tick misses the visit bound by two cycles. It is not tagged.
+Release 1.0's figures above stand for v1.0, and run signoff11 rebuilt its database on a new machine with the same
+figures (SIGNOFF PASS, 29 passed).
+
+| target | limit | measured | commit, run | state |
+|---|---|---|---|---|
+| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | 7a6677d, wsign2 | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for listed cells | no released cell moved or resized; 21 new flops as clock sinks, listed | 7a6677d, wsign2 | met |
+| cells added | about 30 flops and their logic | 247 cells (21 scan flops), 1 hold buffer | 3d1e023, ws2 | reported |
+| setup, all modes, SS to FF | no negative slack | +5.7 ps at SS (`bist_started` through the new hold gate) | 7a6677d, wsign2 | met |
+| hold, all modes | no negative slack | +2.7 ps at FF | 7a6677d, wsign2 | met |
+| throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | 7a6677d, wsign2; 275e34d, visit2 | met |
+| latency, `bench_latency_cycles` | at most 8 cycles | 6 | 7a6677d, wsign2 | met |
+| visit bound under flood, hammer, both at once, pause then stream | 1,024 cycles | 952, 751, 954, 948 (way 0; way 1 at most 944) | 275e34d, visit2 (`make walker-slot-visit`) | met |
+| visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 | 275e34d, visit2 (`make walker-slot-storm`) | missed, open (E8) |
+| fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | 7a6677d, wsign2 | reported |
+| known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | 7a6677d, wsign2 | reported |
+| deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` | met |
+| scan chains | 16, within 2% | 424 to 432 flops (1.85%) | 7a6677d, wsign2 (`make targets`) | met |
+| own checks (scan shift, four-state check on netlist and RTL, visit runs, targets) | pass | pass; core_clk skew 21.9 ps SS, 24.1 ps FF | 7a6677d, wsign2 (`make walker-slot-own-checks`) | met |
+| power, BIST | reported | 66.3 mW workload, 61.4 mW BIST | 7a6677d, wsign2, wsbist1 | reported |
+| LEF equal to v1.0's in outline, pins, obstructions | equal | outline, 1,127 pins and pin order equal; obstructions grow by about 290 um2 on M2 to M7 | 7a6677d, handoff2 | missed, open |
+| timing models against v1.0's | every change listed | 35 port figures beyond 2 ps at SS, largest `scan_out[6]` +24.6 ps; listed in `build/handoff_walker_slot/compare` | 7a6677d, handoff2 | listed; open beyond 2 ps |
+| scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted | 7a6677d, handoff2 | listed |
+| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared) | 7a6677d, wsrelease1 | met |
+| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both | not yet run | - | open |
+
 ## Closed and open
 
 Closed: the specification, interface specification, integration notes, test description and review tables; the Python
@@ -93,7 +132,10 @@ trim of both trees without the lockup latch, and its port buffers; the clean `ma
 with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist.
 
 Open:
-- design review row I5: under full load with most contexts able to age (a flood of datagrams that never send a first
+- release 1.1 (section above): the clean `make signoff` of both configurations, the hand-off comparisons (LEF
+  obstructions and timing-model figures, rows `handoff-walker-slot` in `signoff/pending`), the visit bound when the
+  whole table goes stale at one tick (row `walker-slot-storm`, design review E8), and the tag;
+- design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
   model (`model/walk_model.py`) gives up to 1,188. That gap stays within a third of the shortest epoch. Worse, a stream
@@ -113,17 +155,22 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and `make walker-slot-bench` |
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage, in `build/flow` |
 | `make eco` | the ECO stage on the routed database, as the flow variant `eco`, with its check of every mode and corner against the routed block (about 45 minutes on 14 threads) |
 | `make handoff` | the hand-off views and their own checks, into `build/handoff` |
 | `make handoff-faults` | the LEF and model checks on broken copies of those views (an M7 obstruction over the die, a pin moved off its edge, VDD on M6, a model without one port's arcs, the slow model against fast timing) and the scan description on a database with a cut chain, each of which must fail, and on the views as built, which must pass |
 | `make finish` | the flow to the final database, netlist, SPEF and GDS: 8 threads to global route, 14 for detailed route (`FLOW_CORES`, `FLOW_ROUTE_CORES`), about 65 minutes |
-| `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); fails if any of them fails |
+| `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); then the walker slot ECO and the same for it (about an hour more); fails if any of them fails |
 | `make scan-sim`, `make xcheck`, `make targets` | the own checks on the final netlist and database: scan shift through all chains, the four-state reset check, and the targets that `signoff` does not measure |
 | `make visit-bound` | the age walker's visit bound in a white-box bench build (`tb/run_bench.sh --whitebox`) |
 | `make visit-flood` | the same bound under a flood of contexts that can age (`+test=flood`) and under one datagram's stream (`+test=hammer`); both fail today, design review I5 |
+| `make walker-slot-src`, `make walker-slot-bench` | the patched copy in `build/walker_slot/src`, and its testbench under the ECO configuration (in CI) |
+| `make walker-slot-visit`, `make walker-slot-storm` | the white-box runs of the patched copy: visit bound and withheld slots under every load; the stale-tick run, which misses by two cycles |
+| `make walker-slot-synth`, `make walker-slot-reference`, `make walker-slot-db` | the patched copy's synthesis, the equivalence reference, and the ECO database (edit, incremental route, repairs, finish) |
+| `make walker-slot-check`, `make walker-slot-own-checks` | every mode and corner of the ECO against release 1.0, and the own checks on the ECO |
+| `make handoff-walker-slot` | the ECO's hand-off views and their comparison with release 1.0's |
 | `make ir-report` | the worst drop of each rail in the workload and BIST sign-off runs |
 | `make model` | the two Murphi models |
 | `tb/run_bench.sh` | the bench alone in Verilator; `--faults` builds the deliberate-fault version |
