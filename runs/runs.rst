@@ -130,4 +130,6 @@ handoff2    7a6677d   make handoff-walker-slot: views and checks      walker_slo
                       differ from v1.0
 wsrelease1  7a6677d   signoff run --release on ws2: SIGNOFF PASS, 30  walker_slot1.rst
                       passed
+ci15        2272b55   make ci on a clean clone, 8 threads, with the   this table
+                      walker slot bench: pass, 551 s
 =========== ========= =============================================== =========================
