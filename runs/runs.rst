@@ -123,6 +123,8 @@ ws2         3d1e023   walker slot with LVT gates, walk pointer        walker_slo
                       leaves: 0 DRC, one hold buffer, +5.7 ps setup
 wsign1      3d1e023   signoff run on ws2: equiv undecided on 32 hash  walker_slot1.rst
                       registers, frozen on 21 new clock sinks
+wsequiv     7a6677d   signoff run --only equiv,frozen on ws2 with     walker_slot1.rst
+                      the merged reference and except list: pass
 wsign2      7a6677d   signoff run --record on ws2 with the merged     walker_slot1.rst
                       reference and except list: SIGNOFF PASS, 29
 handoff2    7a6677d   make handoff-walker-slot: views and checks      walker_slot1.rst
@@ -132,4 +134,6 @@ wsrelease1  7a6677d   signoff run --release on ws2: SIGNOFF PASS, 30  walker_slo
                       passed
 ci15        2272b55   make ci on a clean clone, 8 threads, with the   this table
                       walker slot bench: pass, 551 s
+wsbist1     7a6677d   signoff run --only power,ir with BIST on ws2:   walker_slot1.rst
+                      61.4 mW, drop within limit
 =========== ========= =============================================== =========================
