@@ -78,10 +78,20 @@ $(HANDOFF_OUT)/sdc/vru_%.sdc: $(handoff_odb) $(HANDOFF_ROOT)/sdc/vru_%.sdc $(HAN
 	  $(handoff_scripts)/handoff_sdc.tcl > $(@D)/vru_$*.log 2>&1 || { tail -5 $(@D)/vru_$*.log; exit 1; }
 
 # abstract and its check
-$(HANDOFF_OUT)/lef/vru.lef: $(handoff_odb) $(handoff_scripts)/handoff_lef.tcl
+# With HANDOFF_KEEP_OBSTRUCTIONS naming an earlier release's abstract, the database's own abstract
+# (vru.lef.own) must have every obstruction inside that one's, and vru.lef keeps that one's
+# obstructions (scripts/lef_keep_obstructions.py, its verdict in keep.log).
+HANDOFF_KEEP_OBSTRUCTIONS ?=
+
+$(HANDOFF_OUT)/lef/vru.lef: $(handoff_odb) $(handoff_scripts)/handoff_lef.tcl $(HANDOFF_KEEP_OBSTRUCTIONS)
 	mkdir -p $(@D)
-	$(handoff_env) VRU_LEF=$@ timeout $(HANDOFF_TIMEOUT) openroad -no_init -exit -threads 1 \
+	rm -f $@ $@.own $(@D)/keep.log
+	$(handoff_env) VRU_LEF=$(if $(HANDOFF_KEEP_OBSTRUCTIONS),$@.own,$@) timeout $(HANDOFF_TIMEOUT) \
+	  openroad -no_init -exit -threads 1 \
 	  $(handoff_scripts)/handoff_lef.tcl > $(@D)/vru.log 2>&1 || { tail -5 $(@D)/vru.log; exit 1; }
+	$(if $(HANDOFF_KEEP_OBSTRUCTIONS),python3 $(handoff_scripts)/lef_keep_obstructions.py \
+	  $(HANDOFF_KEEP_OBSTRUCTIONS) $@.own $@ > $(@D)/keep.log 2>&1; \
+	  status=$$?; grep -E '^COMPARE' $(@D)/keep.log || tail -3 $(@D)/keep.log; exit $$status)
 
 $(HANDOFF_OUT)/lef/check.pass: $(HANDOFF_OUT)/lef/vru.lef $(handoff_scripts)/check_lef.py
 	rm -f $@

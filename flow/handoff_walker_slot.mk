@@ -16,7 +16,8 @@ handoff_build   = $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/flow/handoff.m
 handoff-walker-slot:
 	@status=0; \
 	$(handoff_build) HANDOFF_SOURCE=$(HANDOFF_RELEASED_SOURCE) HANDOFF_OUT=$(HANDOFF_RELEASED_OUT) || status=1; \
-	$(handoff_build) HANDOFF_SOURCE=$(HANDOFF_WALKER_SLOT_SOURCE) HANDOFF_OUT=$(HANDOFF_WALKER_SLOT_OUT) || status=1; \
+	$(handoff_build) HANDOFF_SOURCE=$(HANDOFF_WALKER_SLOT_SOURCE) HANDOFF_OUT=$(HANDOFF_WALKER_SLOT_OUT) \
+	  HANDOFF_KEEP_OBSTRUCTIONS=$(HANDOFF_RELEASED_OUT)/lef/vru.lef || status=1; \
 	$(MAKE) --no-print-directory handoff-walker-slot-compare || status=1; \
 	exit $$status
 
@@ -34,7 +35,9 @@ handoff-walker-slot-compare:
 	  $(HANDOFF_RELEASED_SOURCE)/6_final.odb $(HANDOFF_RELEASED_OUT)/scan \
 	  $(HANDOFF_WALKER_SLOT_SOURCE)/6_final.odb $(HANDOFF_WALKER_SLOT_OUT)/scan $(handoff_compare)/scan.txt \
 	  > $(handoff_compare)/scan.log 2>&1 || status=1; \
-	for log in lef models scan; do \
+	cp $(HANDOFF_WALKER_SLOT_OUT)/lef/keep.log $(handoff_compare)/keep.log 2>/dev/null \
+	  || echo "COMPARE FAIL lef obstructions kept: no $(HANDOFF_WALKER_SLOT_OUT)/lef/keep.log" > $(handoff_compare)/keep.log; \
+	for log in keep lef models scan; do \
 	  grep -E '^COMPARE (PASS|FAIL|LIST)' $(handoff_compare)/$$log.log \
 	    || { echo "handoff-walker-slot: the $$log comparison wrote no verdict"; tail -3 $(handoff_compare)/$$log.log; status=1; }; \
 	done; \

@@ -14,7 +14,7 @@ WALKER_SLOT_ORFS = $(ORFS) FLOW_VARIANT=$(WALKER_SLOT_VARIANT) NUM_CORES=$(ECO_C
 	WALKER_SLOT_SETUP_MARGIN=$(WALKER_SLOT_SETUP_MARGIN) WALKER_SLOT_HOLD_MARGIN=$(WALKER_SLOT_HOLD_MARGIN)
 WALKER_SLOT_RUN = $(WALKER_SLOT_ORFS) run
 
-.PHONY: walker-slot-synth walker-slot-reference walker-slot-pace walker-slot-edit walker-slot-route walker-slot-repair \
+.PHONY: walker-slot-synth walker-slot-reference walker-slot-pace walker-slot-edit walker-slot-keepout walker-slot-route walker-slot-repair \
 	walker-slot-finish walker-slot-db walker-slot-check
 
 # The patched copy's synthesis, the equivalence reference of the edited netlist (files.synth)
@@ -43,12 +43,23 @@ $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1)_e
 	ECO_EXTRACT_ODB=$(WALKER_SLOT_RESULTS)/$(1).odb ECO_EXTRACT_SPEF=$(WALKER_SLOT_RESULTS)/$(1).spef
 endef
 
+# Keep-outs of the ECO route: the complement of release 1.0's abstract obstructions on M2 to M7,
+# so that the abstract of release 1.1 can keep them (flow/walker_slot_keepout.py)
+WALKER_SLOT_KEEPOUT = $(WALKER_SLOT_RESULTS)/6_0_walker_slot_keepout.txt
+
 define walker-slot-route-step
 $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_crossing.py RUN_LOG_NAME_STEM=$(2)_crossing \
 	WALKER_SLOT_ROUTE_IN=$(1); \
 $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_route.tcl RUN_LOG_NAME_STEM=$(2) \
-	WALKER_SLOT_ROUTE_IN=$(1) WALKER_SLOT_ROUTE_OUT=$(2)
+	WALKER_SLOT_ROUTE_IN=$(1) WALKER_SLOT_ROUTE_OUT=$(2) WALKER_SLOT_KEEPOUT=$(WALKER_SLOT_KEEPOUT)
 endef
+
+# release 1.0's abstract, as make handoff writes it from the released database, and its complement
+walker-slot-keepout:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/handoff.mk HANDOFF_SOURCE=$(HANDOFF_RELEASED_SOURCE) \
+	  HANDOFF_OUT=$(HANDOFF_RELEASED_OUT) $(HANDOFF_RELEASED_OUT)/lef/vru.lef
+	mkdir -p $(WALKER_SLOT_RESULTS)
+	python3 flow/walker_slot_keepout.py $(HANDOFF_RELEASED_OUT)/lef/vru.lef $(WALKER_SLOT_KEEPOUT)
 
 define walker-slot-figures
 $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_timing.tcl RUN_LOG_NAME_STEM=6_0_9_figures_$(3) \
@@ -62,13 +73,13 @@ walker-slot-edit: walker-slot-pace
 	  WALKER_SLOT_SOURCE=$(WALKER_SLOT_SOURCE) WALKER_SLOT_PACE=$(WALKER_SLOT_RESULTS)/walker_slot_pace \
 	  WALKER_SLOT_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
-walker-slot-route:
+walker-slot-route: walker-slot-keepout
 	$(call walker-slot-route-step,6_0_walker_slot_edit,6_0_walker_slot_routed)
 	$(call walker-slot-extract,6_0_walker_slot_routed)
 
 # repairs in every mode and corner on the extracted edit, then the incremental route of what they
 # changed; with nothing to repair the routed edit stands
-walker-slot-repair:
+walker-slot-repair: walker-slot-keepout
 	$(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_timing.tcl RUN_LOG_NAME_STEM=6_0_3_walker_slot_repair \
 	  WALKER_SLOT_STEP=repair
 	if [ -s $(WALKER_SLOT_RESULTS)/6_0_walker_slot_repaired.nets ]; then \

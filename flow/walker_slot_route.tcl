@@ -30,6 +30,34 @@ foreach name [lsort -unique [concat $names $crossing]] {
 puts "walker slot route: [llength $names] nets with changed pins, [llength $crossing] crossing placed cells,\
   wires of $destroyed nets removed"
 
+# Keep-outs: with WALKER_SLOT_KEEPOUT set, the rerouted wiring on M2 to M7 stays inside the released
+# abstract's obstructions (walker_slot_keepout.py writes their complement). They are routing
+# obstructions for this session only and are removed before the database is written.
+set keepouts {}
+if {[info exists ::env(WALKER_SLOT_KEEPOUT)] && $::env(WALKER_SLOT_KEEPOUT) ne ""} {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $::env(WALKER_SLOT_KEEPOUT)]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 5} {
+      error "walker slot route: cannot read keep-out line '$line'"
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "walker slot route: no layer $layer_name for keep-out line '$line'"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+  close $channel
+  if {![llength $keepouts]} {
+    error "walker slot route: $::env(WALKER_SLOT_KEEPOUT) names no keep-out"
+  }
+  puts "walker slot route: [llength $keepouts] keep-outs on M2 to M7 from $::env(WALKER_SLOT_KEEPOUT)"
+}
+
 # guides for the nets without wiring, then the flow's detailed-route settings
 global_route -congestion_iterations 30 -congestion_report_file $reports/$::env(WALKER_SLOT_ROUTE_OUT)_congestion.rpt
 set drc $reports/$::env(WALKER_SLOT_ROUTE_OUT)_drc.rpt
@@ -61,7 +89,14 @@ puts $line
 set report [open $reports/walker_slot_edit.rpt a]
 puts $report $line
 puts $report "rerouted nets: [llength $names] with changed pins, [llength $crossing] crossing placed cells"
+if {[llength $keepouts]} {
+  puts $report "keep-outs: [llength $keepouts] on M2 to M7 outside the released abstract's obstructions"
+}
 close $report
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 global_connect
 check_placement -verbose

@@ -39,6 +39,35 @@ repair {
   # new and resized cells are legalized.
   read_db $results/6_0_walker_slot_routed.odb
   set block [ord::get_db_block]
+  set channel [open $results/6_0_walker_slot_edit.cells]
+  set added {}
+  foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} { dict set added $name 1 }
+  }
+  close $channel
+  if {![dict size $added]} {
+    error "walker slot repair: 6_0_walker_slot_edit.cells names no cell"
+  }
+
+  # The edit's RVT gates become their LVT twins, which have the same outline and pins, so the
+  # routing stands. With the keep-outs of the route, the path from bist_started through the new
+  # hold gate was 0.51 ps short at SS (run ws3), and resizing in this session stops in the global
+  # router's callback (signal 11 in dbInst::swapMaster from repair_timing), so the swap is made
+  # here, before the timing session is built.
+  set swapped 0
+  foreach name [dict keys $added] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "walker slot repair: no cell $name of 6_0_walker_slot_edit.cells"
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![string match *_ASAP7_75t_R [$master getName]]} continue
+    set twin [[ord::get_db] findMaster [string range [$master getName] 0 end-1]L]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "walker slot repair: $swapped RVT gates of the edit swapped to LVT"
   read_spef -name extracted $results/6_0_walker_slot_routed.spef
   eco_read_modes extracted
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -52,10 +81,24 @@ repair {
 
   set report [open $reports/walker_slot_repair.rpt w]
   eco_report before $report
+  # Design and setup repairs may size and swap only the cells that the edit added: every released
+  # cell is dont-touch for them, so no released cell changes its master. The flags are cleared
+  # before hold repair, which inserts buffers on released nets, and before the database is written.
+  set flagged {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend flagged $inst
+    }
+  }
+  puts "walker slot repair: [llength $flagged] released cells dont-touch for design and setup repair"
   repair_design -verbose
-  # Rebuffering on this routed database stops in the global router (signal 11 in
-  # GlobalRouter::getPinGridPositions), so setup is repaired by sizing and swaps alone
-  repair_timing -setup -setup_margin $::env(WALKER_SLOT_SETUP_MARGIN) -skip_buffering -verbose
+  # Rebuffering and buffer removal on this routed database stop in the global router (signal 11
+  # in GlobalRouter::getPinGridPositions, runs ws1 and ws3), so setup is repaired by sizing and
+  # swaps alone
+  repair_timing -setup -setup_margin $::env(WALKER_SLOT_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -verbose
+  foreach inst $flagged { $inst setDoNotTouch 0 }
   repair_timing -hold -hold_margin $::env(WALKER_SLOT_HOLD_MARGIN) -verbose
   eco_report repaired $report
 

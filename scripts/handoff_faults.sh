@@ -1,7 +1,8 @@
 #!/bin/bash
 # The hand-off checks on broken copies of the views of build/handoff, the scan description on a copy
-# of the database with one chain cut, and the comparisons of release 1.1 on doctored copies of the same
-# views: each must fail its check with a FAIL line, and the views as built must pass.
+# of the database with one chain cut, and the comparisons of release 1.1 (and the abstract that keeps the
+# released obstructions) on doctored copies of the same views: each must fail its check with a FAIL line,
+# and the views as built must pass.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -221,6 +222,24 @@ expect pass lef_check_moved_pin LEF lef_check "$faults/compare_lef_pin.lef"
 for name in compare_lef_pin compare_lef_order compare_lef_obstruction compare_lef_outline; do
   expect fail $name COMPARE compare_lef "$faults/$name.lef" $name
 done
+
+# the abstract of a later database that keeps the released obstructions: the released abstract keeps
+# itself, and one with an M5 obstruction over the whole outline is refused
+keep_obstructions() {
+  python3 scripts/lef_keep_obstructions.py "$out/lef/vru.lef" "$1" "$faults/$2.out.lef"
+}
+python3 - "$out/lef/vru.lef" "$faults/keep_obstructions_outside.lef" <<'EOF' || { echo "handoff-faults: cannot write the abstract with an added obstruction"; status=1; }
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+size = next(line for line in lines if line.strip().startswith("SIZE")).split()
+where = lines.index("  OBS")
+lines[where + 1:where + 1] = ["    LAYER M5 ;", f"     RECT  0.000 0.000 {size[1]} {size[3]} ;"]
+open(sys.argv[2], "w").write("\n".join(lines))
+EOF
+expect pass keep_obstructions_as_built COMPARE keep_obstructions "$out/lef/vru.lef" keep_obstructions_as_built
+expect fail keep_obstructions_outside COMPARE keep_obstructions "$faults/keep_obstructions_outside.lef" \
+  keep_obstructions_outside
 
 # comparison of the timing models, which allows 2 ps and 1.2 fF
 compare_models() {
