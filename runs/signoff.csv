@@ -36,8 +36,8 @@ vru-walker_slot,exceptions,17
 vru-walker_slot,hold_slack_ns,0.002683
 vru-walker_slot,max_delays_ns,10.833
 vru-walker_slot,period_ns,0.833
-vru-walker_slot,power_mw,66.3097
-vru-walker_slot,setup_slack_ns,0.005703
+vru-walker_slot,power_mw,66.3149
+vru-walker_slot,setup_slack_ns,0.00936
 vru-walker_slot,synth_cells,46310
 vru-walker_slot,timed_endpoints,69491
-vru-walker_slot,wire_length_um,463007
+vru-walker_slot,wire_length_um,463078
