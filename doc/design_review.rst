@@ -299,3 +299,15 @@ of each run is in the README.
        1,020 cycles), so the bound stays missed by two cycles in this case. No age can wrap, because every context
        that the walk has not reached is already stale. Listed as open.
      - ``make walker-slot-storm`` (white-box ``+test=stale_tick``, fails on the bound)
+   * - E9
+     - The ECO's route gave the abstract obstructions that release 1.0 did not have (about 290 um2 on M2 to M7 in run
+       ws2), because the router laid the rerouted nets anywhere and also rerouted released nets that stood in its way
+       (64 in ws2, the core_clk trunk and a tck leaf among them). The 21 new flops take their scan enable from the
+       released buffer ``place11894`` (BUFx3), whose net grows from 30 loads on 48.8 um to 51 on about 100 um. On the
+       database of run ws3 their scan-enable pins have 310.3 ps of slew at SS against the limit of 320 (STA on the
+       SPEF of run handoff3), and after the route of run ws4 339.7 ps.
+     - moderate
+     - Keep-outs outside release 1.0's obstructions in the route (run ws3: 0.001 um2 left outside, on M3), and the
+       released wiring held fixed during the route (run ws4: none outside, no released net rerouted), which is off by
+       default until the new flops' scan enable has a buffer of its own. Listed as open.
+     - ``make handoff-walker-slot`` (``keep.log``, ``lef_keep_obstructions.py``), the electrical check of sign-off

@@ -357,6 +357,14 @@ Obstructions are compared as areas, so the same area cut into other rectangles c
 differs, ``lef.txt`` gives the area that only one of the two abstracts blocks. An area blocked only by the new abstract
 is where the top may already have routed over the v1.0 block.
 
+The ECO's abstract is meant to keep v1.0's obstructions. The ECO route keeps its wiring on M2 to M7 inside them: it
+routes with keep-outs over the rest of each layer (``flow/walker_slot_keepout.py``), which are removed before the
+database is written. The views of the ECO database then write the database's own abstract (``lef/vru.lef.own``), and
+``scripts/lef_keep_obstructions.py`` checks that each of its obstructions lies inside v1.0's (``lef/keep.log``). Only
+then is ``lef/vru.lef`` written, the database's own abstract with v1.0's obstruction section in place of its own.
+Obstructed area of v1.0 that the ECO no longer fills stays obstructed. When the check fails, no ``vru.lef`` is
+written and the comparison of abstracts fails for want of one.
+
 The 2 ps tolerance of the timing models is the accuracy to which the hand-off check holds every model against the
 flat timing of its routed block. A figure that moves by less is within that accuracy, so v1.0's model still describes
 the ECO block at that port. The 1.2 fF tolerance is the load that slows the specification's driving cell
@@ -380,23 +388,26 @@ removed, the outline one row taller, a setup or clock-to-output figure moved by 
 1.5 fF, a port without its arcs, two flops exchanged in a chain, a flop moved into the middle of another chain and a
 flop left off the chains. A clock-to-output figure moved by 1.5 ps, a flop moved at a seam and a flop added must pass.
 
-Changes found in run handoff2
+Changes found in run handoff3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run handoff2 compared the views of the ECO database of run ws2 with those of release 1.0. Both sets pass their own
-checks. The changes are these, and the first two are open.
+Run handoff3 compared the views of the ECO database of run ws3 with those of release 1.0. Both sets pass their own
+checks. The changes are these, and the first two are open (row ``handoff-walker-slot`` in ``signoff/pending``).
 
-- LEF abstract: outline, all 1,127 pins and the pin order along every edge are equal. The obstructions grow. The
-  ECO's route rerouted the nets that cross the new cells on M1, V1 and M2, and some of them now run on M2 to M7
-  where release 1.0 drew nothing: about 1 um2 more on M2, 6 on M3, 16 on M4, 99 on M5, 117 on M6 and 52 on M7. A
-  top that routed over those places of the v1.0 block must route them again.
-- Timing models: 35 port figures at SS and 24 at FF move by more than 2 ps. The largest is ``scan_out[6]``
-  clock-to-output, +24.6 ps at SS, whose net the route changed. ``scan_out[4]`` gets 7.1 ps faster and ``scan_in[7]``
-  needs 3.2 ps more setup. Of the functional ports, ``frag_data[305]`` needs 6.0 ps more setup at SS,
-  ``frag_data[299]`` 2.2 ps more, and ``acl_req_data[149]`` and ``acl_req_valid`` leave up to 3.2 ps later. Every
-  port still meets its budget in sign-off (run wsign2). The full lists are ``models.txt`` and
-  ``models_<mode>_<corner>.txt`` of the run.
+- LEF abstract: outline, all 1,127 pins and the pin order along every edge are equal. Of the database's own
+  obstructions, 0.001 um2 lies outside v1.0's, on M3: one rerouted wire runs 3 nm beyond v1.0's edge over 0.31 um
+  (x 60.732 um, y 104.923 to 105.233 um). So no ``vru.lef`` was written; that sliver is all that an abstract with
+  v1.0's obstructions would hide (run handoff2, before the keep-outs: about 290 um2 on M2 to M7). A route with the
+  released wiring held fixed left nothing outside (run ws4), but is not yet the release's route (design review E9).
+- Timing models: in func, 64 port figures at SS and 32 at FF move by more than 2 ps; shift, capture and bist add the
+  ports of their own modes. Every figure beyond the tolerance, mode by mode, is in ``runs/handoff3_models.txt``,
+  copied from the comparison's listing. The largest is ``scan_out[6]`` clock-to-output, +25.4 ps at SS: its flop
+  ``u_walker.walk_addr[11]`` drives four new pace loads and sits on a core_clk leaf with five new flops. The tck
+  ports (``tdi``, ``tms``, ``trst_n``, ``tdo``) move by 2.1 to 2.5 ps, with the tck leaf that the router rerouted.
+  Of the functional ports, ``frag_data[305]`` needs 6.2 ps more hold and 6.3 ps less setup at SS (the top must hold
+  that input longer), and ``acl_req_data[199]`` leaves up to 2.2 ps later. Every port still meets its budget in sign-off (run wsign3). The top takes the models of release
+  1.1 in place of v1.0's.
 - Scan chains: every released cell keeps its chain and its shift order. The 21 new flops go into chains 3 (1), 4 (1),
   5 (8), 6 (3) and 7 (8), so the chains hold 424 to 432 flops, and the ``scan_out`` polarity of chains 3, 4 and 6
   inverts because each gained an odd number of flops. The 39 scan inputs and ports with another driver are listed in
-  ``scan.txt``.
+  ``runs/handoff3_scan.txt``.

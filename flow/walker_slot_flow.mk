@@ -47,11 +47,23 @@ endef
 # so that the abstract of release 1.1 can keep them (flow/walker_slot_keepout.py)
 WALKER_SLOT_KEEPOUT = $(WALKER_SLOT_RESULTS)/6_0_walker_slot_keepout.txt
 
+# With WALKER_SLOT_HOLD = 1, the route reads the input with the wiring of every net that it keeps
+# held fixed, so that the router cannot reroute it, the routed result gets those wires back as
+# routed (flow/walker_slot_hold.py), and the keep-outs abut the released obstructions. Run ws4 tried
+# it; it is off until the scan enable of the new flops has a buffer of its own (runs/walker_slot3.rst).
+WALKER_SLOT_HOLD ?= 0
+walker_slot_held = $(filter 1,$(WALKER_SLOT_HOLD))
+
 define walker-slot-route-step
 $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_crossing.py RUN_LOG_NAME_STEM=$(2)_crossing \
 	WALKER_SLOT_ROUTE_IN=$(1); \
+$(if $(walker_slot_held),$(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_hold.py RUN_LOG_NAME_STEM=$(2)_hold \
+	WALKER_SLOT_HOLD_STEP=fix WALKER_SLOT_ROUTE_IN=$(1);) \
 $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_route.tcl RUN_LOG_NAME_STEM=$(2) \
-	WALKER_SLOT_ROUTE_IN=$(1) WALKER_SLOT_ROUTE_OUT=$(2) WALKER_SLOT_KEEPOUT=$(WALKER_SLOT_KEEPOUT)
+	WALKER_SLOT_ROUTE_IN=$(1) WALKER_SLOT_ROUTE_READ=$(if $(walker_slot_held),$(1)_held,$(1)) \
+	WALKER_SLOT_ROUTE_OUT=$(2) WALKER_SLOT_KEEPOUT=$(WALKER_SLOT_KEEPOUT) \
+$(if $(walker_slot_held),; $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_hold.py RUN_LOG_NAME_STEM=$(2)_release \
+	WALKER_SLOT_HOLD_STEP=release WALKER_SLOT_ROUTE_IN=$(1) WALKER_SLOT_ROUTE_OUT=$(2))
 endef
 
 # release 1.0's abstract, as make handoff writes it from the released database, and its complement
@@ -59,7 +71,8 @@ walker-slot-keepout:
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/handoff.mk HANDOFF_SOURCE=$(HANDOFF_RELEASED_SOURCE) \
 	  HANDOFF_OUT=$(HANDOFF_RELEASED_OUT) $(HANDOFF_RELEASED_OUT)/lef/vru.lef
 	mkdir -p $(WALKER_SLOT_RESULTS)
-	python3 flow/walker_slot_keepout.py $(HANDOFF_RELEASED_OUT)/lef/vru.lef $(WALKER_SLOT_KEEPOUT)
+	python3 flow/walker_slot_keepout.py $(if $(walker_slot_held),--held) $(HANDOFF_RELEASED_OUT)/lef/vru.lef \
+	  $(WALKER_SLOT_KEEPOUT)
 
 define walker-slot-figures
 $(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_timing.tcl RUN_LOG_NAME_STEM=6_0_9_figures_$(3) \

@@ -1,6 +1,6 @@
 """Routing keep-outs of the walker slot route: on M2 to M7, everything outside the released abstract's obstructions.
 
-    python3 flow/walker_slot_keepout.py RELEASED.lef KEEPOUT.txt
+    python3 flow/walker_slot_keepout.py [--held] RELEASED.lef KEEPOUT.txt
 
 The abstract of release 1.1 keeps release 1.0's obstructions, so wiring that the ECO route lays on
 M2 to M7 must stay inside them. This writes, layer by layer, the complement of the released
@@ -22,9 +22,15 @@ LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 # from a keep-out, so a wire next to it still lies inside the released obstructions, and a released
 # wire on the obstructions' edge breaks no rule against it. On M4 to M7 it is the spacing of the
 # kit's table to a shape wider than 0.025 or 0.033 um (0.072), which a keep-out is; on M2 and M3, with
-# no table, one track pitch (0.036). The end-to-end spacing of 0.031 um there was too little: in the
-# first route with keep-outs the router marked a released M3 line end 0.031 um from one.
+# no table, one track pitch (0.036). The end-to-end spacing of 0.031 um there was too little: in run
+# ws3a the router marked a released M3 line end 0.031 um from a keep-out. On M2 and M3 the router
+# keeps only 0.018 um from a keep-out, so a new wire can end up to 0.018 um outside (run ws3: 3 nm).
 CLEARANCE = {"M2": 0.036, "M3": 0.036, "M4": 0.072, "M5": 0.072, "M6": 0.072, "M7": 0.072}
+# With --held, the route holds every released wire fixed (walker_slot_hold.py, WALKER_SLOT_HOLD=1),
+# and the router checks no rule between two fixed shapes, so a keep-out may abut the released wiring
+# and a new wire, keeping its spacing from the keep-out, stays inside the released obstructions
+# (run ws4).
+CLEARANCE_HELD = {layer: 0.0 for layer in CLEARANCE}
 NM_PER_UM = 1000
 
 
@@ -71,7 +77,7 @@ def area(rects):
     return sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rects)
 
 
-def main(lef_path, out_path):
+def main(lef_path, out_path, clearance=CLEARANCE):
     try:
         macro = check_lef.read_lef(lef_path)
     except (OSError, check_lef.LefError, ValueError) as error:
@@ -82,7 +88,7 @@ def main(lef_path, out_path):
     lines = []
     summary = []
     for layer in LAYERS:
-        grow = nm(CLEARANCE[layer])
+        grow = nm(clearance[layer])
         covered = [(nm(x1) - grow, nm(y1) - grow, nm(x2) + grow, nm(y2) + grow)
                    for shape_layer, x1, y1, x2, y2 in macro["obstructions"] if shape_layer == layer]
         if not covered:
@@ -101,6 +107,10 @@ def main(lef_path, out_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    held = arguments[:1] == ["--held"]
+    if held:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    main(*sys.argv[1:])
+    main(*arguments, clearance=CLEARANCE_HELD if held else CLEARANCE)

@@ -3,7 +3,12 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/$::env(WALKER_SLOT_ROUTE_IN).odb
+# the input, or its copy with the kept nets' wiring held fixed (walker_slot_hold.py, WALKER_SLOT_HOLD=1)
+if {[info exists ::env(WALKER_SLOT_ROUTE_READ)] && $::env(WALKER_SLOT_ROUTE_READ) ne ""} {
+  read_db $results/$::env(WALKER_SLOT_ROUTE_READ).odb
+} else {
+  read_db $results/$::env(WALKER_SLOT_ROUTE_IN).odb
+}
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 
@@ -12,7 +17,8 @@ set names [lsearch -all -inline -not [split [read $channel] "\n"] {}]
 close $channel
 
 # Nets whose lower-layer wiring crosses a placed cell lose it too, so that the router can reach
-# the new pins, as held wires are never moved out of the way (walker_slot_crossing.py)
+# the new pins (walker_slot_crossing.py). The router reroutes other held wires only where they stand
+# in its way (64 and 91 released nets in runs ws2 and ws3), and none that are held fixed.
 set channel [open $results/$::env(WALKER_SLOT_ROUTE_IN).crossing]
 set crossing [lsearch -all -inline -not [split [read $channel] "\n"] {}]
 close $channel

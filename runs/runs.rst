@@ -136,4 +136,14 @@ ci15        2272b55   make ci on a clean clone, 8 threads, with the   this table
                       walker slot bench: pass, 551 s
 wsbist1     7a6677d   signoff run --only power,ir with BIST on ws2:   walker_slot1.rst
                       61.4 mW, drop within limit
+ws3a        2fb8dc8+  walker slot route with keep-outs outside        walker_slot3.rst
+                      v1.0's obstructions, 0.031 um clear on M2/M3:
+                      1 marker against a keep-out
+ws3         b641088   keep-outs 0.036 um clear on M2/M3; repair with  walker_slot3.rst
+                      the edit's gates in LVT: 0 DRC, +9.35 ps setup
+wsign3      b641088   signoff run --record on ws3: SIGNOFF PASS, 29   walker_slot3.rst
+                      passed, setup +9.36 ps
+handoff3    b641088   make handoff-walker-slot on ws3: own            walker_slot3.rst
+                      obstructions 0.001 um2 outside v1.0's; 64
+                      model figures beyond 2 ps at SS
 =========== ========= =============================================== =========================

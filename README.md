@@ -81,38 +81,39 @@ Release 1.1 fixes design review I5 as a functional ECO on the released database:
 withheld for a walk that falls eight pairs behind it (specification, section Aging; `doc/changes.rst`). `rtl/` and
 `tb/` stay as released, the RTL and bench change is the patch in `eco/walker_slot/`, and the layout is the flow variant
 `walker_slot`, which edits the released database and routes only what the edit touched (`runs/walker_slot1.rst`,
-picture `runs/walker_slot1_routed.png`). Its configuration `signoff/vru_walker_slot.toml` has the same locked limits
-and a `[frozen]` table that holds it to release 1.0's ports, pins, outline, placement and clock tree.
+`runs/walker_slot3.rst`, picture `runs/walker_slot1_routed.png`, which the placement of ws3 leaves unchanged). Its
+configuration `signoff/vru_walker_slot.toml` has the same locked limits and a `[frozen]` table that holds it to release
+1.0's ports, pins, outline, placement and clock tree. The route keeps its wiring inside release 1.0's abstract
+obstructions (keep-outs, `flow/walker_slot_keepout.py`), and the repair swaps the edit's gates to LVT.
 
-**Release 1.1 is not signed off yet.** Its layout gives SIGNOFF PASS (run wsign2), `signoff run --release` on the ECO
-configuration passes (run wsrelease1), and every own check passes, but `make signoff` has not yet run from a clean
-checkout, and two items are open: the hand-off views differ from release 1.0's in LEF obstructions and timing-model
-port figures, and a table that goes stale at one epoch tick misses the visit bound by two cycles. It is not tagged.
-Release 1.0's figures above stand for v1.0, and run signoff11 rebuilt its database on a new machine with the same
-figures (SIGNOFF PASS, 29 passed).
+**Release 1.1 is not tagged.** `make signoff` from a clean checkout of df58dbd (run clean2) was still running when this was written. The ECO abstract misses release 1.0's obstructions by 0.001 um2 (one M3
+wire 3 nm beyond the edge), 64 timing-model figures at SS move more than 2 ps (listed in the integration notes), and a
+table that goes stale at one epoch tick misses the visit bound by two cycles. A route with the released wiring held
+fixed closes the abstract (run ws4) but needs its own scan-enable buffer for the new flops first (design review E9).
+Release 1.0's figures above stand for v1.0.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | 7a6677d, wsign2 | met |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for listed cells | no released cell moved or resized; 21 new flops as clock sinks, listed | 7a6677d, wsign2 | met |
-| cells added | about 30 flops and their logic | 247 cells (21 scan flops), 1 hold buffer | 3d1e023, ws2 | reported |
-| setup, all modes, SS to FF | no negative slack | +5.7 ps at SS (`bist_started` through the new hold gate) | 7a6677d, wsign2 | met |
-| hold, all modes | no negative slack | +2.7 ps at FF | 7a6677d, wsign2 | met |
-| throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | 7a6677d, wsign2; 275e34d, visit2 | met |
-| latency, `bench_latency_cycles` | at most 8 cycles | 6 | 7a6677d, wsign2 | met |
+| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both, own checks pass | running (clean2) | df58dbd, clean2 | open |
+| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | b641088, wsign3 | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for listed cells | no released cell moved or resized; 21 new flops as clock sinks, listed | b641088, wsign3 | met |
+| cells added | about 30 flops and their logic | 247 cells (21 scan flops; 144 gates LVT after the route), 1 hold buffer | b641088, ws3 | reported |
+| setup, all modes, SS to FF | no negative slack | +9.36 ps at SS (`u_walker.walk_addr[6]` into a state macro) | b641088, wsign3 | met |
+| hold, all modes | no negative slack | +2.7 ps at FF (released paths) | b641088, wsign3 | met |
+| throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | b641088, wsign3; 275e34d, visit2 | met |
+| latency, `bench_latency_cycles` | at most 8 cycles | 6 | b641088, wsign3 | met |
 | visit bound under flood, hammer, both at once, pause then stream | 1,024 cycles | 952, 751, 954, 948 (way 0; way 1 at most 944) | 275e34d, visit2 (`make walker-slot-visit`) | met |
 | visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 | 275e34d, visit2 (`make walker-slot-storm`) | missed, open (E8) |
-| fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | 7a6677d, wsign2 | reported |
-| known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | 7a6677d, wsign2 | reported |
+| fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | b641088, wsign3 | reported |
+| known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | b641088, wsign3 | reported |
 | deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` | met |
-| scan chains | 16, within 2% | 424 to 432 flops (1.85%) | 7a6677d, wsign2 (`make targets`) | met |
-| own checks (scan shift, four-state check on netlist and RTL, visit runs, targets) | pass | pass; core_clk skew 21.9 ps SS, 24.1 ps FF | 7a6677d, wsign2 (`make walker-slot-own-checks`) | met |
-| power, BIST | reported | 66.3 mW workload, 61.4 mW BIST | 7a6677d, wsign2, wsbist1 | reported |
-| LEF equal to v1.0's in outline, pins, obstructions | equal | outline, 1,127 pins and pin order equal; obstructions grow by about 290 um2 on M2 to M7 | 7a6677d, handoff2 | missed, open |
-| timing models against v1.0's | every change listed | 35 port figures beyond 2 ps at SS, largest `scan_out[6]` +24.6 ps; listed in `build/handoff_walker_slot/compare` | 7a6677d, handoff2 | listed; open beyond 2 ps |
-| scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted | 7a6677d, handoff2 | listed |
-| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared) | 7a6677d, wsrelease1 | met |
-| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both | not yet run | - | open |
+| scan chains | 16, within 2% | 424 to 432 flops (1.85%) | b641088, wsign3 | met |
+| electrical, all modes | within limits | pass; the new flops' scan-enable pins at 310.3 ps of 320 at SS (E9) | b641088, wsign3; handoff3 | met, thin |
+| power | reported | 66.31 mW workload | b641088, wsign3 | reported |
+| LEF equal to v1.0's in outline, pins, obstructions | equal | outline, 1,127 pins and pin order equal; own obstructions 0.001 um2 outside v1.0's (290 in handoff2), so v1.0's are not yet kept | b641088, handoff3 | missed, open |
+| timing models against v1.0's | every change listed | 64 port figures beyond 2 ps at SS in func, largest `scan_out[6]` +25.4 ps; all listed (`runs/handoff3_models.txt`) | b641088, handoff3 | listed |
+| scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted (`runs/handoff3_scan.txt`) | b641088, handoff3 | listed |
+| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared), on ws2 | 7a6677d, wsrelease1 | met on ws2; not rerun on ws3 |
 
 ## Closed and open
 
