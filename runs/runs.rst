@@ -146,4 +146,8 @@ wsign3      b641088   signoff run --record on ws3: SIGNOFF PASS, 29   walker_slo
 handoff3    b641088   make handoff-walker-slot on ws3: own            walker_slot3.rst
                       obstructions 0.001 um2 outside v1.0's; 64
                       model figures beyond 2 ps at SS
+ws4         257b4e7   walker slot route with released wiring held     walker_slot3.rst
+                      fixed (WALKER_SLOT_HOLD=1): 0 DRC, nothing
+                      outside v1.0's obstructions; 21 scan-enable
+                      pins over the slew limit; stopped after repair
 =========== ========= =============================================== =========================
