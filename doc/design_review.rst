@@ -297,7 +297,15 @@ of each run is in the README.
      - No request is made while an eviction is queued, so the evictions take those slots. The gaps fell to 1,025 and
        1,026 cycles and the wait to 1,032 (run visit2). That is the floor of one eviction slot a context (510 slots,
        1,020 cycles), so the bound stays missed by two cycles in this case. No age can wrap, because every context
-       that the walk has not reached is already stale. Listed as open.
+       that the walk has not reached is already stale. The same load built from other seeds of the case generator
+       (1 to 12, scratch cases, bench only) gives 1,026 to 1,029. A third attempt let one walk read take the last of
+       the four queue entries (``room[0] = load <= 3``, ``room[1] = load <= 2 || load == 3 && !(want[0] &&
+       !state_we[0])``), so that the walk keeps one eviction in reserve across the two reads that find nothing to
+       evict. It gave 1,022 on the committed case and 1,022 to 1,025 over seeds 1 to 12, still over the bound on two
+       of them, and it rewires the released walk request logic, so it is not in the ECO. The rest of the miss is the
+       head and tail of the storm, 2 to 4 and 0 to 3 cycles with the phase of the tick. The bench has no check that
+       the eviction queue never overflows; only the two-key Murphi model caught a room rule that over-committed it.
+       Listed as open after three attempts.
      - ``make walker-slot-storm`` (white-box ``+test=stale_tick``, fails on the bound)
    * - E9
      - The ECO's route gave the abstract obstructions that release 1.0 did not have (about 290 um2 on M2 to M7 in run

@@ -150,4 +150,10 @@ ws4         257b4e7   walker slot route with released wiring held     walker_slo
                       fixed (WALKER_SLOT_HOLD=1): 0 DRC, nothing
                       outside v1.0's obstructions; 21 scan-enable
                       pins over the slew limit; stopped after repair
+e8a         702395e+  white-box stale_tick on a scratch copy with a   stale_tick3.rst
+                      reserve queue entry for the walk: 1,022 on the
+                      committed case, 1,025 on seeds 1 and 12; not
+                      taken
+ci16        702395e   make ci on a clean clone, 8 threads, niced      this table
+                      beside other runs: pass, 18 minutes
 =========== ========= =============================================== =========================

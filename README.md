@@ -103,7 +103,7 @@ Release 1.0's figures above stand for v1.0.
 | throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | b641088, wsign3; 275e34d, visit2 | met |
 | latency, `bench_latency_cycles` | at most 8 cycles | 6 | b641088, wsign3 | met |
 | visit bound under flood, hammer, both at once, pause then stream | 1,024 cycles | 952, 751, 954, 948 (way 0; way 1 at most 944) | 275e34d, visit2 (`make walker-slot-visit`) | met |
-| visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 | 275e34d, visit2 (`make walker-slot-storm`) | missed, open (E8) |
+| visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 (1,026 to 1,029 on other seeds of the case; a third attempt gave 1,022 here but 1,025 on two seeds) | 275e34d, visit2 (`make walker-slot-storm`) | missed after three attempts, open (E8) |
 | fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | b641088, wsign3 | reported |
 | known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | b641088, wsign3 | reported |
 | deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` | met |
