@@ -133,9 +133,12 @@ trim of both trees without the lockup latch, and its port buffers; the clean `ma
 with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist.
 
 Open:
-- release 1.1 (section above): the clean `make signoff` of both configurations, the hand-off comparisons (LEF
-  obstructions and timing-model figures, rows `handoff-walker-slot` in `signoff/pending`), the visit bound when the
-  whole table goes stale at one tick (row `walker-slot-storm`, design review E8), and the tag;
+- release 1.1 (section above): the ECO abstract, whose own obstructions lie 0.001 um2 outside release 1.0's, so that
+  release 1.0's are not yet kept (row `handoff-walker-slot` in `signoff/pending`; the route with released wiring held
+  fixed closes it but first needs a scan-enable buffer for the new flops, design review E9); the timing-model figures
+  beyond 2 ps, which are listed; the visit bound when the whole table goes stale at one tick (row `walker-slot-storm`,
+  design review E8, three attempts); `signoff run --release` on the ws3 database; and the tag;
+- the bench has no check that the walker's eviction queue never overflows (found in run e8a, `runs/stale_tick3.rst`);
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
@@ -170,6 +173,7 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make walker-slot-src`, `make walker-slot-bench` | the patched copy in `build/walker_slot/src`, and its testbench under the ECO configuration (in CI) |
 | `make walker-slot-visit`, `make walker-slot-storm` | the white-box runs of the patched copy: visit bound and withheld slots under every load; the stale-tick run, which misses by two cycles |
 | `make walker-slot-synth`, `make walker-slot-reference`, `make walker-slot-db` | the patched copy's synthesis, the equivalence reference, and the ECO database (edit, incremental route, repairs, finish) |
+| `make walker-slot-db WALKER_SLOT_HOLD=1` | the same with the released wiring held fixed during the route and keep-outs that abut release 1.0's obstructions (run ws4; not the release's route yet) |
 | `make walker-slot-check`, `make walker-slot-own-checks` | every mode and corner of the ECO against release 1.0, and the own checks on the ECO |
 | `make handoff-walker-slot` | the ECO's hand-off views and their comparison with release 1.0's |
 | `make ir-report` | the worst drop of each rail in the workload and BIST sign-off runs |
