@@ -211,6 +211,25 @@ dict for {name cell} [dict get $pace cells] {
 }
 note "cells added: [llength $new_insts], of them [llength $new_flops] scan flops"
 
+# scan enable buffer
+# With WALKER_SLOT_SE_BUFFER=1 the new flops take their scan enable from a buffer of their own
+# on the nearest scan_en net. Without it they share that net's released driver, a BUFx3 whose
+# load grows from 30 to 51 pins (design review E9).
+set scan_local ""
+if {!$netlist_only && [info exists ::env(WALKER_SLOT_SE_BUFFER)] && $::env(WALKER_SLOT_SE_BUFFER) eq "1"} {
+  set scan_local [odb::dbNet_create $block walker_slot_scan_enable]
+  set buffer [odb::dbInst_create $block [$tech_db findMaster BUFx4f_ASAP7_75t_L] walker_slot_scan_enable_buffer]
+  [$buffer findITerm A] connect $scan_enable
+  [$buffer findITerm Y] connect $scan_local
+  foreach flop $new_flops {
+    set pin [$flop findITerm SE]
+    $pin disconnect
+    $pin connect $scan_local
+  }
+  lappend new_insts $buffer
+  note "scan enable: [llength $new_flops] new flops on buffer [$buffer getName] from [$scan_enable getName]"
+}
+
 if {$netlist_only} {
   set clock [[[released_inst "u_walker.walk_addr\[0\]\$_SDFF_PN0_"] findITerm CLK] getNet]
   foreach inst $new_insts {
@@ -232,7 +251,7 @@ foreach inst $new_insts {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {$net eq $reset_net || $net eq $scan_enable} continue
+    if {$net eq $reset_net || $net eq $scan_enable || $net eq $scan_local} continue
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer ni $new_insts} {
@@ -250,7 +269,7 @@ for {set round 0} {$round < 30} {incr round} {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {$net eq $reset_net || $net eq $scan_enable} continue
+      if {$net eq $reset_net || $net eq $scan_enable || $net eq $scan_local} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer ne $inst && $peer in $new_insts} {
@@ -267,6 +286,17 @@ for {set round 0} {$round < 30} {incr round} {
     }
     dict set position $inst [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
   }
+}
+# the scan enable buffer at the mean of the new flops
+if {$scan_local ne ""} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $new_flops {
+    lassign [dict get $position $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set position $buffer [list [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]]
 }
 foreach inst $new_insts {
   lassign [dict get $position $inst] x y

@@ -52,6 +52,9 @@ WALKER_SLOT_KEEPOUT = $(WALKER_SLOT_RESULTS)/6_0_walker_slot_keepout.txt
 # routed (flow/walker_slot_hold.py), and the keep-outs abut the released obstructions. Run ws4 tried
 # it; it is off until the scan enable of the new flops has a buffer of its own (runs/walker_slot3.rst).
 WALKER_SLOT_HOLD ?= 0
+# With WALKER_SLOT_SE_BUFFER = 1 the edit gives the new flops a scan-enable buffer of their own
+# (design review E9); off until a route and sign-off have run with it
+WALKER_SLOT_SE_BUFFER ?= 0
 walker_slot_held = $(filter 1,$(WALKER_SLOT_HOLD))
 
 define walker-slot-route-step
@@ -84,7 +87,7 @@ endef
 walker-slot-edit: walker-slot-pace
 	$(WALKER_SLOT_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/walker_slot_edit.tcl RUN_LOG_NAME_STEM=6_0_1_walker_slot_edit \
 	  WALKER_SLOT_SOURCE=$(WALKER_SLOT_SOURCE) WALKER_SLOT_PACE=$(WALKER_SLOT_RESULTS)/walker_slot_pace \
-	  WALKER_SLOT_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+	  WALKER_SLOT_CHAINS=$(FLOW_RESULTS)/scan_chains.txt WALKER_SLOT_SE_BUFFER=$(WALKER_SLOT_SE_BUFFER)
 
 walker-slot-route: walker-slot-keepout
 	$(call walker-slot-route-step,6_0_walker_slot_edit,6_0_walker_slot_routed)
