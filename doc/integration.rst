@@ -387,6 +387,8 @@ fail: a pin moved by one pitch along its edge (which the LEF check alone passes)
 removed, the outline one row taller, a setup or clock-to-output figure moved by 2.5 ps, an input capacitance raised by
 1.5 fF, a port without its arcs, two flops exchanged in a chain, a flop moved into the middle of another chain and a
 flop left off the chains. A clock-to-output figure moved by 1.5 ps, a flop moved at a seam and a flop added must pass.
+The obstruction keep check must pass v1.0's abstract against itself and refuse a copy with an M5 obstruction over
+the whole outline (run faults3).
 
 Changes found in run handoff3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

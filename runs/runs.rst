@@ -156,4 +156,7 @@ e8a         702395e+  white-box stale_tick on a scratch copy with a   stale_tick
                       taken
 ci16        702395e   make ci on a clean clone, 8 threads, niced      this table
                       beside other runs: pass, 18 minutes
+faults3     cf92bc1   make handoff-faults with the obstruction keep   this table
+                      cases: 29 cases, every fault caught, the views
+                      as built pass
 =========== ========= =============================================== =========================
