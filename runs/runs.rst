@@ -159,4 +159,6 @@ ci16        702395e   make ci on a clean clone, 8 threads, niced      this table
 faults3     cf92bc1   make handoff-faults with the obstruction keep   this table
                       cases: 29 cases, every fault caught, the views
                       as built pass
+wsrelease3  257b4e7   signoff run --release on ws3 (2 threads): SIGNOFF walker_slot3.rst
+                      PASS, 30 passed
 =========== ========= =============================================== =========================

@@ -86,7 +86,8 @@ Sign-off
 wsign3, ``signoff run --record`` of ``signoff/vru_walker_slot.toml`` on ws3 (commit b641088): **SIGNOFF PASS, 29
 passed** (frozen, equiv and rtl among them), setup +9.36 ps at SS, hold +2.683 ps at FF (released paths, as before),
 66.31 mW, wire length 463,078 um. The worst path of each mode is in ``walker_slot3_paths.txt``; the worst setup path
-is now a released one, from ``u_walker.walk_addr[6]`` (QN with 20 loads) into a state macro, at +9.4 ps.
+is now a released one, from ``u_walker.walk_addr[6]`` (QN with 20 loads) into a state macro, at +9.4 ps. wsrelease3,
+``signoff run --release`` on the same build (2 threads), gave SIGNOFF PASS, 30 passed, with the lock compared.
 
 Hand-off
 --------

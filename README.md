@@ -113,7 +113,7 @@ Release 1.0's figures above stand for v1.0.
 | LEF equal to v1.0's in outline, pins, obstructions | equal | outline, 1,127 pins and pin order equal; own obstructions 0.001 um2 outside v1.0's (290 in handoff2), so v1.0's are not yet kept | b641088, handoff3 | missed, open |
 | timing models against v1.0's | every change listed | 64 port figures beyond 2 ps at SS in func, largest `scan_out[6]` +25.4 ps; all listed (`runs/handoff3_models.txt`) | b641088, handoff3 | listed |
 | scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted (`runs/handoff3_scan.txt`) | b641088, handoff3 | listed |
-| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared), on ws2 | 7a6677d, wsrelease1 | met on ws2; not rerun on ws3 |
+| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared), on ws3 | 257b4e7, wsrelease3 | met |
 
 ## Closed and open
 
@@ -137,7 +137,7 @@ Open:
   release 1.0's are not yet kept (row `handoff-walker-slot` in `signoff/pending`; the route with released wiring held
   fixed closes it but first needs a scan-enable buffer for the new flops, design review E9); the timing-model figures
   beyond 2 ps, which are listed; the visit bound when the whole table goes stale at one tick (row `walker-slot-storm`,
-  design review E8, three attempts); `signoff run --release` on the ws3 database; and the tag;
+  design review E8, three attempts); and the tag;
 - the bench has no check that the walker's eviction queue never overflows (found in run e8a, `runs/stale_tick3.rst`);
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
