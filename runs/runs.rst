@@ -114,7 +114,7 @@ release2    6b6e9c1+  signoff run --release with the own row          eco11.rst
 ci14        7ee20ba   make ci on a clean clone, 8 threads: pass,      this table
                       632 s
 signoff11   3085ffd   make finish eco-db and signoff run on a new     walker_slot1.rst
-                      machine: SIGNOFF PASS, 29 passed, v1.0's figures
+                      machine: SIGNOFF PASS, 29 passed, v1.0 figures
 visit2      275e34d   make walker-slot-visit: every run keeps the     walker_slot1.rst
                       bound (flood 952, hammer 751); stale_tick 1,026
 ws1         275e34d+  walker slot edit and route: 0 DRC; setup -40.5  walker_slot1.rst
@@ -159,6 +159,6 @@ ci16        702395e   make ci on a clean clone, 8 threads, niced      this table
 faults3     cf92bc1   make handoff-faults with the obstruction keep   this table
                       cases: 29 cases, every fault caught, the views
                       as built pass
-wsrelease3  257b4e7   signoff run --release on ws3 (2 threads): SIGNOFF walker_slot3.rst
-                      PASS, 30 passed
+wsrelease3  257b4e7   signoff run --release on ws3, 2 threads:        walker_slot3.rst
+                      SIGNOFF PASS, 30 passed
 =========== ========= =============================================== =========================

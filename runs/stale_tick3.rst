@@ -43,15 +43,15 @@ A rule without the ``state_we`` term did worse (1,024 to 1,030).
 
 The same load built from other seeds of the case generator (scratch cases, bench only) shows the limit:
 
-============= ============================= =============================
-seed          before: way 0 / way 1          after: way 0 / way 1
-============= ============================= =============================
-1             1,028 / 1,026                 1,021 / 1,025
+============= ================================ ================================
+seed          before: way 0 / way 1            after: way 0 / way 1
+============= ================================ ================================
+1             1,028 / 1,026                    1,021 / 1,025
 2 to 6, 8     1,027 to 1,028 / 1,020 to 1,026  1,020 to 1,024 / 1,022 to 1,024
-7 (committed) 1,025 / 1,026                 1,022 / 1,022
+7 (committed) 1,025 / 1,026                    1,022 / 1,022
 9 to 11       1,027 to 1,029 / 1,023 to 1,026  1,020 to 1,022 / 1,022 to 1,024
-12            1,028 / 1,026                 1,021 / 1,025
-============= ============================= =============================
+12            1,028 / 1,026                    1,021 / 1,025
+============= ================================ ================================
 
 Seed 1 keeps a 3-cycle tail, because way 1's last evictions block its own free edges. So the change does not hold the
 bound for every phase of the tick, and it rewires the released walk request logic of both ways, which feeds the state
