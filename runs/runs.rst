@@ -161,4 +161,10 @@ faults3     cf92bc1   make handoff-faults with the obstruction keep   this table
                       as built pass
 wsrelease3  257b4e7   signoff run --release on ws3, 2 threads:        walker_slot3.rst
                       SIGNOFF PASS, 30 passed
+clean2      df58dbd   make signoff on a clean clone: SIGNOFF PASS     walker_slot3.rst
+                      for release 1.0 (28) and the walker slot (29),
+                      own checks pass, 201 minutes
+handoff4    df58dbd   make handoff-walker-slot on clean2's build:     walker_slot3.rst
+                      views and own checks pass; comparisons as in
+                      handoff3 (0.001 um2, 64 figures at SS)
 =========== ========= =============================================== =========================

@@ -132,3 +132,30 @@ abut the released obstructions (``walker_slot_keepout.py --held``, no clearance)
 ws4 was stopped after its repair, before the route of the hold buffer's nets, and was not signed off. The route mode
 is in the scripts and off by default (``WALKER_SLOT_HOLD ?= 0``), so ``make`` still builds ws3. It needs a buffer of
 its own for the new flops' scan enable in the edit (design review E6) before it can be the release's route.
+
+Clean ``make signoff`` (run clean2)
+-----------------------------------
+
+Commit df58dbd was cloned into an empty folder and ``make signoff THREADS=8`` ran there with an empty HOME (exit 0,
+3 hours 21 minutes, of which about 6 minutes paused while another route ran). It rebuilt synthesis, the flow and the
+ECO of release 1.0, then the walker slot synthesis, reference and ECO database, and ran both sign-offs, both BIST
+power runs and the own checks of both. The walker slot database repeats ws3: the same route (2,014 markers after the
+first iteration, 0 at the end), the same repair figures, and a final netlist identical byte for byte to ws3's.
+
+================================== ====================================== ======================================
+item                               release 1.0 (``signoff/vru.toml``)     walker slot (``vru_walker_slot.toml``)
+================================== ====================================== ======================================
+sign-off                           SIGNOFF PASS, 28 passed                SIGNOFF PASS, 29 passed
+setup, hold                        +11.687 ps, +2.683 ps                  +9.36 ps, +2.683 ps
+power, workload and BIST           66.20 mW, 61.29 mW                     66.31 mW, 61.39 mW
+own checks                         pass                                   pass (visit runs: flood 952, hammer
+                                                                          751, both 954, pause then stream 948)
+core_clk skew, SS and FF           21.7 ps, 24.1 ps                       21.8 ps, 24.1 ps
+================================== ====================================== ======================================
+
+``make handoff-walker-slot`` on the same build (run handoff4) repeated handoff3: the views and their own checks pass,
+0.001 um2 of the ECO's own obstructions lies outside release 1.0's, 64 model figures at SS in func move by more than
+2 ps, and the scan comparison passes with its list.
+
+Later commits change the walker slot flow only behind two switches that are off by default (``WALKER_SLOT_HOLD``,
+``WALKER_SLOT_SE_BUFFER``); with both off, the edit step of the latest scripts gave the same database as ws3's edit.

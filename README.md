@@ -86,7 +86,7 @@ configuration `signoff/vru_walker_slot.toml` has the same locked limits and a `[
 1.0's ports, pins, outline, placement and clock tree. The route keeps its wiring inside release 1.0's abstract
 obstructions (keep-outs, `flow/walker_slot_keepout.py`), and the repair swaps the edit's gates to LVT.
 
-**Release 1.1 is not tagged.** `make signoff` from a clean checkout of df58dbd (run clean2) was still running when this was written. The ECO abstract misses release 1.0's obstructions by 0.001 um2 (one M3
+**Release 1.1 is not tagged.** `make signoff` from a clean checkout of df58dbd (run clean2) gives SIGNOFF PASS for both configurations and passes every own check of both, and `signoff run --release` passes on the ECO configuration (run wsrelease3). The ECO abstract misses release 1.0's obstructions by 0.001 um2 (one M3
 wire 3 nm beyond the edge), 64 timing-model figures at SS move more than 2 ps (listed in the integration notes), and a
 table that goes stale at one epoch tick misses the visit bound by two cycles. A route with the released wiring held
 fixed closes the abstract (run ws4) but needs its own scan-enable buffer for the new flops first (design review E9).
@@ -94,7 +94,7 @@ Release 1.0's figures above stand for v1.0.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both, own checks pass | running (clean2) | df58dbd, clean2 | open |
+| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both, own checks pass | SIGNOFF PASS for release 1.0 (28 passed) and the walker slot (29 passed); own checks of both pass; the walker slot netlist equals ws3's | df58dbd, clean2 | met |
 | sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | b641088, wsign3 | met |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for listed cells | no released cell moved or resized; 21 new flops as clock sinks, listed | b641088, wsign3 | met |
 | cells added | about 30 flops and their logic | 247 cells (21 scan flops; 144 gates LVT after the route), 1 hold buffer | b641088, ws3 | reported |
@@ -109,7 +109,7 @@ Release 1.0's figures above stand for v1.0.
 | deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` | met |
 | scan chains | 16, within 2% | 424 to 432 flops (1.85%) | b641088, wsign3 | met |
 | electrical, all modes | within limits | pass; the new flops' scan-enable pins at 310.3 ps of 320 at SS (E9) | b641088, wsign3; handoff3 | met, thin |
-| power | reported | 66.31 mW workload | b641088, wsign3 | reported |
+| power | reported | 66.31 mW workload, 61.39 mW BIST | b641088, wsign3; df58dbd, clean2 | reported |
 | LEF equal to v1.0's in outline, pins, obstructions | equal | outline, 1,127 pins and pin order equal; own obstructions 0.001 um2 outside v1.0's (290 in handoff2), so v1.0's are not yet kept | b641088, handoff3 | missed, open |
 | timing models against v1.0's | every change listed | 64 port figures beyond 2 ps at SS in func, largest `scan_out[6]` +25.4 ps; all listed (`runs/handoff3_models.txt`) | b641088, handoff3 | listed |
 | scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted (`runs/handoff3_scan.txt`) | b641088, handoff3 | listed |
