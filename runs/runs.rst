@@ -167,4 +167,6 @@ clean2      df58dbd   make signoff on a clean clone: SIGNOFF PASS     walker_slo
 handoff4    df58dbd   make handoff-walker-slot on clean2's build:     walker_slot3.rst
                       views and own checks pass; comparisons as in
                       handoff3 (0.001 um2, 64 figures at SS)
+ci17        097f1e3   make ci on a clean clone, 8 threads: pass,      this table
+                      9 minutes
 =========== ========= =============================================== =========================
