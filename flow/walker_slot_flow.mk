@@ -50,11 +50,13 @@ WALKER_SLOT_KEEPOUT = $(WALKER_SLOT_RESULTS)/6_0_walker_slot_keepout.txt
 # With WALKER_SLOT_HOLD = 1, the route reads the input with the wiring of every net that it keeps
 # held fixed, so that the router cannot reroute it, the routed result gets those wires back as
 # routed (flow/walker_slot_hold.py), and the keep-outs abut the released obstructions. Run ws4 tried
-# it; it is off until the scan enable of the new flops has a buffer of its own (runs/walker_slot3.rst).
-WALKER_SLOT_HOLD ?= 0
+# it without the scan-enable buffer below, and 21 new scan-enable pins broke the slew limit
+# (runs/walker_slot3.rst). With 0, the released nets may be rerouted and the keep-outs clear the
+# obstructions by a pitch (runs ws2, ws3).
+WALKER_SLOT_HOLD ?= 1
 # With WALKER_SLOT_SE_BUFFER = 1 the edit gives the new flops a scan-enable buffer of their own
-# (design review E9); off until a route and sign-off have run with it
-WALKER_SLOT_SE_BUFFER ?= 0
+# (design review E9), so that the released scan-enable buffer gains one load, not 21
+WALKER_SLOT_SE_BUFFER ?= 1
 walker_slot_held = $(filter 1,$(WALKER_SLOT_HOLD))
 
 define walker-slot-route-step

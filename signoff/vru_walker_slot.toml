@@ -30,7 +30,7 @@ gds = "build/flow/results/asap7/vru/$variant/6_final.gds"
 start = "build/flow/results/asap7/vru/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_walker.pace*", "u_walker.slot_wait*", "u_walker.walk_slot_req*"]
-reason = "the 21 flops of the pace logic (two pace pointers, the pace counter, the spacing counter and walk_slot_req) are new sinks of the core_clk leaves that clock the walk pointers; no clock buffer was added, moved or resized, and no released cell was moved or resized"
+reason = "the 21 flops of the pace logic (two pace pointers, the pace counter, the spacing counter and walk_slot_req) are new sinks of the core_clk leaves that clock the walk pointers; no clock buffer was added, moved or resized, and no released cell was moved or resized; the scan-enable buffer of the new flops (walker_slot_scan_enable_buffer) is a new cell off the clock tree"
 
 # modes
 [[mode]]
