@@ -39,6 +39,7 @@ signoff: finish eco-db walker-slot-synth walker-slot-reference walker-slot-db
 	signoff run signoff/vru.toml --only power,ir -D workload=test=bist_all --out build/signoff/bist_power -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) walker-slot-check || status=1; \
+	$(MAKE) walker-slot-wiring || status=1; \
 	signoff run signoff/vru_walker_slot.toml --out build/signoff/vru_walker_slot -j $(THREADS) || status=1; \
 	signoff run signoff/vru_walker_slot.toml --only power,ir -D workload=test=bist_all \
 	  --out build/signoff/walker_slot_bist_power -j $(THREADS) || status=1; \

@@ -44,9 +44,8 @@ so both releases build from one checkout.
      - lower by the withheld slots, measured per run (specification, section Throughput)
    * - LEF abstract
      -
-     - must equal release 1.0's in outline, pins and obstructions; outline and pins are equal, and the ECO's own
-       obstructions lie within release 1.0's but for 0.001 um2 on M3, so release 1.0's obstructions are not yet kept
-       (integration notes, section Release 1.1)
+     - equal to release 1.0's in outline, pins, pin order and obstructions: the ECO's own obstructions lie within
+       release 1.0's, and the abstract carries release 1.0's (integration notes, section Release 1.1)
    * - timing models, scan description
      -
      - rebuilt from the ECO database and compared with release 1.0's (integration notes, section Release 1.1)
@@ -65,5 +64,7 @@ flops join the core_clk tree and the nearest scan chains, at most eight on one c
 within 2% of each other without moving a released flop between chains. The released flops keep their shift order, and the integration notes list every chain, scan
 net and timing figure that changed. The ECO has a sign-off configuration of its own with the same limits, whose frozen
 check holds it to release 1.0's ports, pins, outline, placement and clock tree, except for the cells it lists with
-their reasons. The route lays the rerouted nets only inside release 1.0's abstract obstructions, and after the route
-the ECO's own gates are the LVT twins of the gates that synthesis chose, for the setup margin on the grant path.
+their reasons. The new flops take their scan enable from a buffer of their own, fed from the released scan-enable
+net nearest them. The route holds every released wire fixed and lays the rerouted nets only inside release 1.0's
+abstract obstructions, and after the route the ECO's own gates are the LVT twins of the gates that synthesis chose,
+for the setup margin on the grant path.

@@ -315,7 +315,11 @@ of each run is in the README.
        database of run ws3 their scan-enable pins have 310.3 ps of slew at SS against the limit of 320 (STA on the
        SPEF of run handoff3), and after the route of run ws4 339.7 ps.
      - moderate
-     - Keep-outs outside release 1.0's obstructions in the route (run ws3: 0.001 um2 left outside, on M3), and the
-       released wiring held fixed during the route (run ws4: none outside, no released net rerouted), which is off by
-       default until the new flops' scan enable has a buffer of its own. Listed as open.
-     - ``make handoff-walker-slot`` (``keep.log``, ``lef_keep_obstructions.py``), the electrical check of sign-off
+     - Keep-outs outside release 1.0's obstructions in the route (run ws3: 0.001 um2 left outside, on M3); the
+       released wiring held fixed during the route, with keep-outs that abut the obstructions (run ws4: none outside,
+       no released net rerouted); and a scan-enable buffer of the new flops' own (``walker_slot_scan_enable_buffer``,
+       BUFx4f, fed from ``net11890``), so that the released buffer gains one load, not 21. Both are the default since
+       run ws5: nothing outside, v1.0's obstructions kept, only the 314 nets that the route was given rewired, no
+       slew violation (sign-off run wsign4). Closed.
+     - ``make handoff-walker-slot`` (``keep.log``, ``lef_keep_obstructions.py``, the abstract comparison; run
+       handoff5), ``make walker-slot-wiring`` (run ws5), the electrical check of sign-off (run wsign4)

@@ -390,26 +390,32 @@ flop left off the chains. A clock-to-output figure moved by 1.5 ps, a flop moved
 The obstruction keep check must pass v1.0's abstract against itself and refuse a copy with an M5 obstruction over
 the whole outline (run faults3).
 
-Changes found in run handoff3
+Changes found in run handoff5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run handoff3 compared the views of the ECO database of run ws3 with those of release 1.0. Both sets pass their own
-checks. The changes are these, and the first two are open (row ``handoff-walker-slot`` in ``signoff/pending``).
+Run handoff5 compared the views of the ECO database of run ws5, the release's build, with those of release 1.0. Both
+sets pass their own checks. The changes are these; the second is open (row ``handoff-walker-slot`` in
+``signoff/pending``).
 
-- LEF abstract: outline, all 1,127 pins and the pin order along every edge are equal. Of the database's own
-  obstructions, 0.001 um2 lies outside v1.0's, on M3: one rerouted wire runs 3 nm beyond v1.0's edge over 0.31 um
-  (x 60.732 um, y 104.923 to 105.233 um). So no ``vru.lef`` was written; that sliver is all that an abstract with
-  v1.0's obstructions would hide (run handoff2, before the keep-outs: about 290 um2 on M2 to M7). A route with the
-  released wiring held fixed left nothing outside (run ws4), but is not yet the release's route (design review E9).
-- Timing models: in func, 64 port figures at SS and 32 at FF move by more than 2 ps; shift, capture and bist add the
-  ports of their own modes. Every figure beyond the tolerance, mode by mode, is in ``runs/handoff3_models.txt``,
-  copied from the comparison's listing. The largest is ``scan_out[6]`` clock-to-output, +25.4 ps at SS: its flop
-  ``u_walker.walk_addr[11]`` drives four new pace loads and sits on a core_clk leaf with five new flops. The tck
-  ports (``tdi``, ``tms``, ``trst_n``, ``tdo``) move by 2.1 to 2.5 ps, with the tck leaf that the router rerouted.
-  Of the functional ports, ``frag_data[305]`` needs 6.2 ps more hold and 6.3 ps less setup at SS (the top must hold
-  that input longer), and ``acl_req_data[199]`` leaves up to 2.2 ps later. Every port still meets its budget in sign-off (run wsign3). The top takes the models of release
-  1.1 in place of v1.0's.
+- LEF abstract: outline, all 1,127 pins, the pin order along every edge and the obstructions are equal to v1.0's.
+  None of the database's own obstructions lies outside v1.0's, so ``vru.lef`` carries v1.0's obstruction section
+  (``runs/handoff5_lef.txt``). The route held every released wire fixed and kept the new wiring inside v1.0's
+  obstructions; only the 314 nets that it was given have other wiring than in v1.0 (run ws5). The top's routing over
+  the block needs no change.
+- Timing models: in func, 40 port figures at SS and 24 at FF move by more than 2 ps; shift, capture and bist add the
+  ports of their own modes. Every figure beyond the tolerance, mode by mode, is in ``runs/handoff5_models.txt``,
+  copied from the comparison's listing. The largest is ``scan_out[6]`` clock-to-output, +23.4 ps at SS: its flop
+  ``u_walker.walk_addr[11]`` drives four new pace loads and sits on a core_clk leaf with five new flops.
+  ``scan_out[4]`` leaves 7.5 ps earlier. Of the functional ports, ``frag_data[301]`` and ``frag_data[317]`` need up
+  to 4.4 ps less hold and have as much more setup, ``frag_data[305]`` needs up to 3.3 ps more hold and has 3.4 ps
+  less setup, and ``scan_in[7]`` needs 2.5 ps more hold; these follow the coupling of their nets to wires that the
+  route laid beside them, and new flops on a clock leaf (``runs/walker_slot4.rst``). Every port still meets its
+  budget in sign-off (run wsign4). The top takes the models of release 1.1 in place of v1.0's.
 - Scan chains: every released cell keeps its chain and its shift order. The 21 new flops go into chains 3 (1), 4 (1),
   5 (8), 6 (3) and 7 (8), so the chains hold 424 to 432 flops, and the ``scan_out`` polarity of chains 3, 4 and 6
   inverts because each gained an odd number of flops. The 39 scan inputs and ports with another driver are listed in
-  ``runs/handoff3_scan.txt``.
+  ``runs/handoff5_scan.txt``.
+
+Run handoff3, on the earlier build of run ws3, had let 0.001 um2 of the ECO's own obstructions lie outside v1.0's
+(one rerouted M3 wire), so no abstract with v1.0's obstructions was written, and had 64 and 32 model figures beyond
+the tolerance, the tck ports among them (``runs/handoff3_models.txt``).

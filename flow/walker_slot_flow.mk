@@ -15,7 +15,7 @@ WALKER_SLOT_ORFS = $(ORFS) FLOW_VARIANT=$(WALKER_SLOT_VARIANT) NUM_CORES=$(ECO_C
 WALKER_SLOT_RUN = $(WALKER_SLOT_ORFS) run
 
 .PHONY: walker-slot-synth walker-slot-reference walker-slot-pace walker-slot-edit walker-slot-keepout walker-slot-route walker-slot-repair \
-	walker-slot-finish walker-slot-db walker-slot-check
+	walker-slot-finish walker-slot-db walker-slot-check walker-slot-wiring
 
 # The patched copy's synthesis, the equivalence reference of the edited netlist (files.synth)
 walker-slot-synth: walker-slot-src
@@ -119,6 +119,14 @@ walker-slot-check:
 	$(call walker-slot-figures,$(WALKER_SLOT_RESULTS)/6_final,$(WALKER_SLOT_RESULTS)/6_final,walker_slot)
 	python3 scripts/compare_figures.py $(WALKER_SLOT_REPORTS)/figures_released.dict \
 	  $(WALKER_SLOT_REPORTS)/figures_walker_slot.dict | tee $(WALKER_SLOT_REPORTS)/walker_slot_timing.rpt
+
+# the wiring of every released net against the released database: only nets given to the route may
+# differ (scripts/compare_wiring.py; part of make signoff)
+walker-slot-wiring:
+	named=""; for stage in edit repaired; do for kind in nets crossing; do \
+	  file=$(WALKER_SLOT_RESULTS)/6_0_walker_slot_$$stage.$$kind; [ -f $$file ] && named="$$named $$file"; done; done; \
+	timeout 1200 openroad -no_init -exit -python scripts/compare_wiring.py $(ECO_RESULTS)/6_final.odb \
+	  $(WALKER_SLOT_RESULTS)/6_final.odb $$named $(WALKER_SLOT_REPORTS)/walker_slot_wiring.txt
 
 $(WALKER_SLOT_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory walker-slot-edit

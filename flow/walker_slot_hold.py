@@ -1,5 +1,6 @@
 """Released wiring held fixed around the walker slot route, and set back to routed after it
-(make's WALKER_SLOT_HOLD=1; off by default, see runs/walker_slot3.rst, run ws4).
+(make's WALKER_SLOT_HOLD=1, the default; runs ws4 in runs/walker_slot3.rst and ws5 in
+runs/walker_slot4.rst).
 
     WALKER_SLOT_HOLD_STEP=fix:     IN.odb -> IN_held.odb, the wire of every signal net that the route
                                    keeps is re-encoded as FIXED; their names go to IN_held.nets
