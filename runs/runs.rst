@@ -169,4 +169,44 @@ handoff4    df58dbd   make handoff-walker-slot on clean2's build:     walker_slo
                       handoff3 (0.001 um2, 64 figures at SS)
 ci17        097f1e3   make ci on a clean clone, 8 threads: pass,      this table
                       9 minutes
+ws5         3f59306   walker slot route with released wiring held     walker_slot4.rst
+                      and the new flops' own scan-enable buffer
+                      (variant walker_slot_w7): 0 DRC, 248 cells,
+                      hold FF -9.11 to +1.47 ps after repair
+wsign4      3f59306   signoff run on ws5, 4 threads: SIGNOFF PASS,    walker_slot4.rst
+                      30 passed, setup +7.92 ps, hold +2.683 ps
+handoff5    3f59306   make handoff-walker-slot on ws5: LEF equal to   walker_slot4.rst
+                      v1.0's (0.000 um2 outside); 40 model figures
+                      beyond 2 ps at SS, listed
+wsrelease4  3f59306   signoff run --release on ws5: stopped when the  walker_slot4.rst
+                      machine was replaced, after lock, placement,
+                      design, lvs and equiv had passed; no result
+clean3      3f59306   make signoff on a clean clone: stopped in the   walker_slot4.rst
+                      release 1.0 ECO route when the machine was
+                      replaced; no result
+ci19        f92016d   make ci on a clean clone of the new machine,    this table
+                      8 threads, beside clean4: pass, 10 minutes
+storm3      f92016d   make walker-slot-storm: BENCH FAIL, largest      this table
+                      gap 1,025 cycles in way 0 and 1,026 in way 1
+                      (limit 1,024), as in visit2; E8 stays open
+clean4      f92016d   make signoff on a clean clone: release 1.0      walker_slot4.rst
+                      SIGNOFF PASS, 28 passed; walker slot database
+                      as ws5; stopped in the own checks when the
+                      machine was replaced
+wsrelease5  f92016d   signoff run --release on clean4's walker slot   walker_slot4.rst
+                      database, 4 threads: SIGNOFF PASS, 30 passed,
+                      figures as wsign4
+wsrecord4   f92016d   signoff run --record on clean4's walker slot    this table
+                      database: stopped when the machine was
+                      replaced; no result, runs/signoff.csv kept
+clean5      f92016d   make signoff on a clean clone, 8 threads,       walker_slot4.rst
+                      empty HOME: SIGNOFF PASS for release 1.0 (28)
+                      and the walker slot (29), every own check
+                      passes, exit 0; 357 minutes
+wsrelease6  f92016d   signoff run --release on clean5's walker slot   wsrelease6_summary.txt
+                      database, 4 threads: SIGNOFF PASS, 30 passed
+handoff7    f92016d   make handoff-walker-slot on clean5's build:     walker_slot4.rst
+                      LEF and scan comparisons pass; 40 model
+                      figures beyond 2 ps at SS, as handoff5
+ci20        f92016d   make ci on a clean clone, beside clean5: pass   this table
 =========== ========= =============================================== =========================

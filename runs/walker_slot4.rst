@@ -5,8 +5,9 @@ Run ws3 (``walker_slot3.rst``) left 0.001 um2 of the ECO abstract's own obstruct
 the router still rerouted released nets and a new wire could use the clearance that the keep-outs kept from the
 released wiring. Run ws4 held the released wiring fixed and closed the abstract, but 21 new scan-enable pins went
 over the slew limit on the released buffer ``place11894`` (design review E9). This record covers run ws5, which has
-both remedies, its sign-off (wsign4, wsrelease4), its hand-off comparison (handoff5), and the clean ``make signoff``
-that made them the release's build (clean3).
+both remedies, its sign-off (wsign4), its hand-off comparison (handoff5), and the clean ``make signoff`` that
+rebuilt them as the release's build (clean5, after clean3 and clean4 were cut off when the machine was replaced),
+with its hand-off comparison (handoff7) and release run (wsrelease6).
 
 What ws5 ran
 ------------
@@ -60,8 +61,9 @@ Sign-off
 wsign4, ``signoff run signoff/vru_walker_slot.toml -D variant=walker_slot_w7`` on ws5 (commit 3f59306, 4 threads):
 **SIGNOFF PASS, 30 passed** (frozen, equiv, rtl and drc among them; not applicable: antenna, rebuilt, levels,
 faults), setup +7.92 ps at SS, hold +2.683 ps at FF (released paths), 66.316 mW, wire length 463,180 um, cell area
-7,209.9 um2, 69,491 timed endpoints. wsrelease4, ``signoff run --release`` on the same database (4 threads):
-RELEASE_RESULT.
+7,209.9 um2, 69,491 timed endpoints. wsrelease4, ``signoff run --release`` on the same database (4 threads), was
+stopped when the machine was replaced, after lock, placement, design, lvs and equiv had passed; it gave no result, and
+the release run was made again on the clean builds (below).
 
 Hand-off
 --------
@@ -93,7 +95,41 @@ every view is built and passes its own checks, and:
 - Scan description: as in handoff3, passed and listed (``handoff5_scan.txt``): released order kept, 21 flops
   added, the ``scan_out`` polarity of chains 3, 4 and 6 inverted.
 
-Clean ``make signoff`` (run clean3)
------------------------------------
+Clean ``make signoff`` (runs clean4 and clean5)
+-----------------------------------------------
 
-CLEAN3_RESULT
+Run clean4: ``make signoff THREADS=8`` on a clean clone of commit f92016d with an empty HOME, on a new machine. It
+built release 1.0 (flow about 70 minutes, ECO stage done 98 minutes in) and the walker slot database 150 minutes
+in; the edit, route and repair lines of the walker slot equal ws5's (248 cells, largest move 4.35 um, 402 fill
+cells; func_slow hold 5.66 -> 14.40 ps, func_fast hold -9.11 -> 1.47 ps, ``hold19085`` BUFx2; route 19 minutes 7
+seconds, 29.7 GB peak), and the picture of its routed walker slot database is byte for byte
+``walker_slot4_routed.png``. Release 1.0's sign-off in clean4 gave SIGNOFF PASS, 28 passed. The machine was
+replaced while clean4 ran its own checks, so its walker slot sign-off, own checks and hand-off gave no result.
+
+Run wsrelease5, ``signoff run signoff/vru_walker_slot.toml --release`` (commit f92016d, 4 threads) on clean4's
+walker slot database, which ran to its end before the machine was replaced: **SIGNOFF PASS, 30 passed**, the lock
+compared, figures equal to wsign4's (setup +7.92 ps, hold +2.683 ps, 66.316 mW, wire length 463,180 um, cell area
+7,209.9 um2, 69,491 timed endpoints, every bench figure). Its report went with the machine; the figures here are
+from its log as read at the end of the run.
+
+Run clean5: ``make signoff THREADS=8`` on a clean clone of commit f92016d with an empty HOME, started 08:05 and
+ended with exit 0 after 357 minutes (slower than clean4). Release 1.0: SIGNOFF PASS, 28 passed
+(the lock is not compared outside the project's own tree), BIST power and drop pass, and the own checks pass (scan
+shift through 16 chains, the reset check on the netlist and the RTL, the visit bound with largest gap 192 cycles,
+targets). The walker slot: its edit, route and repair lines equal ws5's, its picture equals
+``walker_slot4_routed.png`` byte for byte, walker-slot-check passes (func_slow setup 11.7 -> 7.9 ps, hold 14.4 ps;
+func_fast hold 1.5 ps; no limit violator), walker-slot-wiring passes (314 of 56,313 released nets rewired, all given
+to the route, none missing), its sign-off gives SIGNOFF PASS, 29 passed (setup +7.92 ps, hold +2.683 ps,
+66.316 mW), its BIST power 61.393 mW with 0.76% drop, and its own checks pass: scan shift through 16 chains of 424 to
+432 flops, the reset check on the netlist and the patched RTL, and the white-box visit runs (largest gap in way 0:
+flood 952, hammer 751, flood and hammer 954, pause then stream 948, stale hammer 889 cycles; 0 gaps over 1,024).
+
+Run wsrelease6, ``signoff run signoff/vru_walker_slot.toml --release`` (4 threads) on clean5's walker slot
+database: **SIGNOFF PASS, 30 passed**, the lock compared, figures equal to wsign4's (``wsrelease6_summary.txt``).
+
+Run handoff7, ``make handoff-walker-slot`` on clean5's build: every view built and every view's own check passed;
+the LEF equals v1.0's in outline, 1,127 pins, pin order and obstructions (the ECO's own 11,069 shapes lie 0.000 um2
+outside v1.0's 11,081); the scan comparison passes (released order kept, 21 cells added) and lists 5 chains with
+other scan nets; the model comparison lists 40 port figures beyond 2 ps at SS and 24 at FF in func, largest
+``scan_out[6]`` +23.42 ps, as in handoff5, so the target exits non-zero on the listed models only (row
+``handoff-walker-slot`` in ``signoff/pending``). make ci on a clean clone of f92016d (run ci20) passed.

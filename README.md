@@ -77,43 +77,45 @@ signoff9, RTL of 277bb30), is `runs/eco11.rst`. Figures of earlier layouts (eco7
 
 ## Release 1.1: the walker slot
 
+![routed layout of the walker slot ECO, run ws5](runs/walker_slot4_routed.png)
+
 Release 1.1 fixes design review I5 as a functional ECO on the released database: a pace pointer per way, and a slot
 withheld for a walk that falls eight pairs behind it (specification, section Aging; `doc/changes.rst`). `rtl/` and
 `tb/` stay as released, the RTL and bench change is the patch in `eco/walker_slot/`, and the layout is the flow variant
-`walker_slot`, which edits the released database and routes only what the edit touched (`runs/walker_slot1.rst`,
-`runs/walker_slot3.rst`, picture `runs/walker_slot1_routed.png`, which the placement of ws3 leaves unchanged). Its
-configuration `signoff/vru_walker_slot.toml` has the same locked limits and a `[frozen]` table that holds it to release
-1.0's ports, pins, outline, placement and clock tree. The route keeps its wiring inside release 1.0's abstract
-obstructions (keep-outs, `flow/walker_slot_keepout.py`), and the repair swaps the edit's gates to LVT.
+`walker_slot`, which edits the released database and routes only what the edit touched. The route holds the wiring of
+every other released net fixed and keeps new wiring inside release 1.0's abstract obstructions (keep-outs,
+`flow/walker_slot_hold.py`, `flow/walker_slot_keepout.py`); the 21 new flops take their scan enable from a buffer of
+their own (design review E9), and the repair swaps the edit's gates to LVT (`runs/walker_slot4.rst`; earlier routes in
+`runs/walker_slot1.rst` and `runs/walker_slot3.rst`). Its configuration `signoff/vru_walker_slot.toml` has the same
+locked limits and a `[frozen]` table that holds it to release 1.0's ports, pins, outline, placement and clock tree.
+The picture above is the routed ECO database of run ws5 (`scripts/layout_png.py`, colours as in release 1.0's
+picture; the walker's cells, the new ones among them, are mid grey).
 
-**Release 1.1 is not tagged.** `make signoff` from a clean checkout of df58dbd (run clean2) gives SIGNOFF PASS for both configurations and passes every own check of both, and `signoff run --release` passes on the ECO configuration (run wsrelease3). The ECO abstract misses release 1.0's obstructions by 0.001 um2 (one M3
-wire 3 nm beyond the edge), 64 timing-model figures at SS move more than 2 ps (listed in the integration notes), and a
-table that goes stale at one epoch tick misses the visit bound by two cycles. A route with the released wiring held
-fixed closes the abstract (run ws4) but needs its own scan-enable buffer for the new flops first (design review E9).
-Release 1.0's figures above stand for v1.0.
+**Release 1.1 is made and tagged v1.1.** `make signoff` from a clean checkout of f92016d (run clean5, 8 threads) gives SIGNOFF PASS for release 1.0 (28 passed) and for the walker slot (29 passed; the lock is not compared outside the project's own tree) and passes every own check of both, among them the visit bound under flood, hammer, both at once and pause then stream. Its walker slot database has ws5's edit, route and repair lines and the same picture, byte for byte, and `signoff run --release` passes on it (run wsrelease6, 30 passed with the lock compared). Two items stay open and listed: the timing-model figures that move more than 2 ps, and the visit bound when the whole table goes stale at one epoch tick (E8). Release 1.0's figures above stand for v1.0.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both, own checks pass | SIGNOFF PASS for release 1.0 (28 passed) and the walker slot (29 passed); own checks of both pass; the walker slot netlist equals ws3's | df58dbd, clean2 | met |
-| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 29 passed (frozen, equiv and rtl among them) | b641088, wsign3 | met |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for listed cells | no released cell moved or resized; 21 new flops as clock sinks, listed | b641088, wsign3 | met |
-| cells added | about 30 flops and their logic | 247 cells (21 scan flops; 144 gates LVT after the route), 1 hold buffer | b641088, ws3 | reported |
-| setup, all modes, SS to FF | no negative slack | +9.36 ps at SS (`u_walker.walk_addr[6]` into a state macro) | b641088, wsign3 | met |
-| hold, all modes | no negative slack | +2.7 ps at FF (released paths) | b641088, wsign3 | met |
-| throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | b641088, wsign3; 275e34d, visit2 | met |
-| latency, `bench_latency_cycles` | at most 8 cycles | 6 | b641088, wsign3 | met |
+| `make signoff` from a clean checkout, both configurations | SIGNOFF PASS for both, own checks pass | SIGNOFF PASS for release 1.0 (28 passed) and the walker slot (29 passed); every own check of both passes (scan shift, reset checks, visit bounds 952, 751, 954, 948 cycles, targets, walker-slot-check, walker-slot-wiring); `make signoff` exit 0 | f92016d, clean5 | met |
+| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 30 passed (frozen, equiv and rtl among them) | 3f59306, wsign4 on ws5; f92016d, clean5 and wsrelease6 on clean5's build | met |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for listed cells | no released cell moved or resized; 21 new flops as clock sinks and the scan-enable buffer, listed | 3f59306, wsign4 | met |
+| released wiring | unchanged but for nets given to the route | 314 of 56,313 released signal nets rewired, every one given to the route; none missing (`make walker-slot-wiring`) | 3f59306, ws5; f92016d, clean5 (the same 314, COMPARE PASS) | met |
+| cells added | about 30 flops and their logic | 248 cells (21 scan flops, the scan-enable buffer; 144 gates LVT after the route), 1 hold buffer | 3f59306, ws5 | reported |
+| setup, all modes, SS to FF | no negative slack | +7.92 ps at SS (`u_walker.walk_addr[6]` into a state macro; +9.36 ps in ws3) | 3f59306, wsign4 | met |
+| hold, all modes | no negative slack | +2.683 ps at FF (released paths) | 3f59306, wsign4 | met |
+| throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | 3f59306, wsign4; 275e34d, visit2 | met |
+| latency, `bench_latency_cycles` | at most 8 cycles | 6 | 3f59306, wsign4 | met |
 | visit bound under flood, hammer, both at once, pause then stream | 1,024 cycles | 952, 751, 954, 948 (way 0; way 1 at most 944) | 275e34d, visit2 (`make walker-slot-visit`) | met |
-| visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 (1,026 to 1,029 on other seeds of the case; a third attempt gave 1,022 here but 1,025 on two seeds) | 275e34d, visit2 (`make walker-slot-storm`) | missed after three attempts, open (E8) |
-| fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | b641088, wsign3 | reported |
-| known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | b641088, wsign3 | reported |
+| visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 (1,026 to 1,029 on other seeds of the case; a third attempt gave 1,022 here but 1,025 on two seeds) | 275e34d, visit2; f92016d, storm3 (`make walker-slot-storm`) | missed after three attempts, open (E8) |
+| fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | 3f59306, wsign4 | reported |
+| known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | 3f59306, wsign4 | reported |
 | deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` | met |
-| scan chains | 16, within 2% | 424 to 432 flops (1.85%) | b641088, wsign3 | met |
-| electrical, all modes | within limits | pass; the new flops' scan-enable pins at 310.3 ps of 320 at SS (E9) | b641088, wsign3; handoff3 | met, thin |
-| power | reported | 66.31 mW workload, 61.39 mW BIST | b641088, wsign3; df58dbd, clean2 | reported |
-| LEF equal to v1.0's in outline, pins, obstructions | equal | outline, 1,127 pins and pin order equal; own obstructions 0.001 um2 outside v1.0's (290 in handoff2), so v1.0's are not yet kept | b641088, handoff3 | missed, open |
-| timing models against v1.0's | every change listed | 64 port figures beyond 2 ps at SS in func, largest `scan_out[6]` +25.4 ps; all listed (`runs/handoff3_models.txt`) | b641088, handoff3 | listed |
-| scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted (`runs/handoff3_scan.txt`) | b641088, handoff3 | listed |
-| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared), on ws3 | 257b4e7, wsrelease3 | met |
+| scan chains | 16, within 2% | 424 to 432 flops (1.85%) | 3f59306, wsign4 | met |
+| electrical, all modes | within limits | pass; scan-enable slew at SS 108.9 ps on the new flops and 198.9 ps on the released `net11890` (174.0 ps in release 1.0), limit 320 ps | 3f59306, wsign4; handoff5 | met |
+| power | reported | 66.316 mW minimum-fragment workload, 61.393 mW BIST; drop 0.81% and 0.76% | f92016d, wsrelease6 and clean5 (`walker_slot_bist_power`) | reported |
+| LEF equal to v1.0's in outline, pins, obstructions | equal | equal: outline, 1,127 pins, pin order, and obstructions (11,081 shapes; the ECO's own lie 0.000 um2 outside v1.0's) | 3f59306, handoff5; f92016d, handoff7 on clean5 (the same LEF checks pass; the same 40 and 24 model figures) | met |
+| timing models against v1.0's | every change listed | 40 port figures beyond 2 ps at SS and 24 at FF in func, largest `scan_out[6]` +23.4 ps; all listed (`runs/handoff5_models.txt`, integration notes) | 3f59306, handoff5 | listed |
+| scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted (`runs/handoff5_scan.txt`) | 3f59306, handoff5 | listed |
+| release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared), on clean5's walker slot database; figures equal to wsign4's (`runs/wsrelease6_summary.txt`); wsrelease5 gave the same on clean4's | f92016d, wsrelease6 | met |
 
 ## Closed and open
 
@@ -130,14 +132,13 @@ targets from the database, the walker's visit bound and its check of passed sets
 the age walker's candidate map (design review I1 closed, 1,312 to 195 cycles); the ECO's balancing of ctrl_clk, its
 trim of both trees without the lockup latch, and its port buffers; the clean `make signoff` of e96b274 and release 1.0
 (tag v1.0), with both netlist simulations (scan shift through every chain, `make scan-sim`, and BIST of all ten macros
-with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist.
+with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist. Release 1.1 (tag v1.1): the walker slot ECO, design review I5 closed but for the stale-tick case, with the clean
+`make signoff` of f92016d (run clean5) and its release run (wsrelease6).
 
 Open:
-- release 1.1 (section above): the ECO abstract, whose own obstructions lie 0.001 um2 outside release 1.0's, so that
-  release 1.0's are not yet kept (row `handoff-walker-slot` in `signoff/pending`; the route with released wiring held
-  fixed closes it but first needs a scan-enable buffer for the new flops, design review E9); the timing-model figures
-  beyond 2 ps, which are listed; the visit bound when the whole table goes stale at one tick (row `walker-slot-storm`,
-  design review E8, three attempts); and the tag;
+- release 1.1 (section above): the timing-model figures beyond 2 ps, each listed in the integration notes (row
+  `handoff-walker-slot` in `signoff/pending`), and the visit bound when the whole table goes stale at one epoch tick,
+  1,025 and 1,026 cycles against 1,024 (row `walker-slot-storm`, design review E8, three attempts);
 - the bench has no check that the walker's eviction queue never overflows (found in run e8a, `runs/stale_tick3.rst`);
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
@@ -169,12 +170,13 @@ Verilator; Icarus Verilog for the own netlist checks; rumur from Debian for `mak
 | `make signoff` | `make finish`, the ECO (`make eco`), then `signoff run` with every check, power and drop on the BIST workload, and the own checks (about 2 hours of flow and ECO and 40 minutes of checks); then the walker slot ECO and the same for it (about an hour more); fails if any of them fails |
 | `make scan-sim`, `make xcheck`, `make targets` | the own checks on the final netlist and database: scan shift through all chains, the four-state reset check, and the targets that `signoff` does not measure |
 | `make visit-bound` | the age walker's visit bound in a white-box bench build (`tb/run_bench.sh --whitebox`) |
-| `make visit-flood` | the same bound under a flood of contexts that can age (`+test=flood`) and under one datagram's stream (`+test=hammer`); both fail today, design review I5 |
+| `make visit-flood` | the same bound under a flood of contexts that can age (`+test=flood`) and under one datagram's stream (`+test=hammer`); both fail on release 1.0's RTL (design review I5, fixed in release 1.1) |
 | `make walker-slot-src`, `make walker-slot-bench` | the patched copy in `build/walker_slot/src`, and its testbench under the ECO configuration (in CI) |
 | `make walker-slot-visit`, `make walker-slot-storm` | the white-box runs of the patched copy: visit bound and withheld slots under every load; the stale-tick run, which misses by two cycles |
 | `make walker-slot-synth`, `make walker-slot-reference`, `make walker-slot-db` | the patched copy's synthesis, the equivalence reference, and the ECO database (edit, incremental route, repairs, finish) |
-| `make walker-slot-db WALKER_SLOT_HOLD=1` | the same with the released wiring held fixed during the route and keep-outs that abut release 1.0's obstructions (run ws4; not the release's route yet) |
+| `make walker-slot-db WALKER_SLOT_HOLD=0 WALKER_SLOT_SE_BUFFER=0` | the earlier route of run ws3: released nets may be rerouted and the new flops share a released scan-enable buffer (not the release's; the defaults are 1) |
 | `make walker-slot-check`, `make walker-slot-own-checks` | every mode and corner of the ECO against release 1.0, and the own checks on the ECO |
+| `make walker-slot-wiring` | the wiring of every released net in the ECO database against release 1.0's: only nets given to the route may differ (`scripts/compare_wiring.py`; part of `make signoff`) |
 | `make handoff-walker-slot` | the ECO's hand-off views and their comparison with release 1.0's |
 | `make ir-report` | the worst drop of each rail in the workload and BIST sign-off runs |
 | `make model` | the two Murphi models |
