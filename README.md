@@ -104,11 +104,11 @@ picture; the walker's cells, the new ones among them, are mid grey).
 | hold, all modes | no negative slack | +2.683 ps at FF (released paths) | 3f59306, wsign4 | met |
 | throughput, `bench_slot_cycles` | at most 2.0 | 1.999, no slot withheld (white-box count 0 of 4,321) | 3f59306, wsign4; 275e34d, visit2 | met |
 | latency, `bench_latency_cycles` | at most 8 cycles | 6 | 3f59306, wsign4 | met |
-| visit bound under flood, hammer, both at once, pause then stream | 1,024 cycles | 952, 751, 954, 948 (way 0; way 1 at most 944) | 275e34d, visit2 (`make walker-slot-visit`) | met |
+| visit bound under flood, hammer, both at once, pause then stream | 1,024 cycles | 952, 751, 954, 948 (way 0; way 1 at most 944) | 275e34d, visit2 (`make walker-slot-visit`); f92016d, clean5 (the same figures, in its own checks) | met |
 | visit bound, whole table stale at one tick (`+test=stale_tick`) | 1,024 cycles | 1,025 and 1,026 (1,026 to 1,029 on other seeds of the case; a third attempt gave 1,022 here but 1,025 on two seeds) | 275e34d, visit2; f92016d, storm3 (`make walker-slot-storm`) | missed after three attempts, open (E8) |
 | fragment rate under attack loads | stated | flood 2.098, hammer 2.126, both 2.546, pause then stream 2.538, stale tick 3.188 cycles a fragment | 3f59306, wsign4 | reported |
 | known-verdict fragment's longest wait under attack loads | stated | 8 cycles in each, 1,032 when the table goes stale at once | 3f59306, wsign4 | reported |
-| deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` | met |
+| deadlock freedom of the request (E4) | no state without progress | slot pipeline model passes; the plan's first request is caught | 75e2c15, `make model` (its runs are the table of `doc/model_checking.rst`, section Results) | met |
 | scan chains | 16, within 2% | 424 to 432 flops (1.85%) | 3f59306, wsign4 | met |
 | electrical, all modes | within limits | pass; scan-enable slew at SS 108.9 ps on the new flops and 198.9 ps on the released `net11890` (174.0 ps in release 1.0), limit 320 ps | 3f59306, wsign4; handoff5 | met |
 | power | reported | 66.316 mW minimum-fragment workload, 61.393 mW BIST; drop 0.81% and 0.76% | f92016d, wsrelease6 and clean5 (`walker_slot_bist_power`) | reported |
