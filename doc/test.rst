@@ -253,3 +253,18 @@ the run and clears running and done.
 
 The testbench also runs BIST with one data bit held stuck in the model of a macro named by a plusarg, and checks that
 the fail bits name exactly that macro.
+
+Testbench checks inside the block
+---------------------------------
+
+A few checks of the testbench read signals inside the block, so they are built only into its white-box version
+(``tb/run_bench.sh --whitebox``, ``+define+BENCH_WHITEBOX``). Sign-off's bench stays at the ports, because it also
+runs on the netlists.
+
+* The visit bound: every context is read or passed by the walk within the bound of the interface specification.
+* A pair passed without a read holds no context that can age.
+* The eviction queue (``tb/evict_queue_check.sv``, bound into ``age_walker``): it never holds more than four
+  entries, and every posted way and set is popped exactly once and in order, against a reference queue.
+* In the walker slot's patched copy, no slot is withheld in the minimum-fragment workload.
+
+The notes of the testbench and of the walker slot patch give each rule and the fault that shows it.

@@ -39,6 +39,32 @@ walker-slot-storm: walker-slot-src
 	BENCH_DESIGN=eco/walker_slot/design.json BENCH_BUILD=build/walker_slot/tb \
 	  $(WALKER_SLOT_SRC)/tb/run_bench.sh --whitebox stale_tick
 
+# The eviction-queue check on a bad input: a scratch copy of the patched sources with the room
+# fault of tb/faults. Its stale_tick run must fail on the queue check and on no other check.
+WALKER_SLOT_QUEUE_FAULT = build/walker_slot/queue_fault
+
+.PHONY: walker-slot-queue-fault
+
+walker-slot-queue-fault: walker-slot-src
+	rm -rf $(WALKER_SLOT_QUEUE_FAULT)
+	mkdir -p $(WALKER_SLOT_QUEUE_FAULT)
+	cp -r $(WALKER_SLOT_SRC)/rtl $(WALKER_SLOT_SRC)/tb $(WALKER_SLOT_QUEUE_FAULT)/
+	patch -s -p1 -d $(WALKER_SLOT_QUEUE_FAULT) --no-backup-if-mismatch < tb/faults/room_overcommit.patch
+	sed 's#"$(WALKER_SLOT_SRC)/#"$(WALKER_SLOT_QUEUE_FAULT)/#' eco/walker_slot/design.json \
+	  > $(WALKER_SLOT_QUEUE_FAULT)/design.json
+	@log=$(WALKER_SLOT_QUEUE_FAULT)/bench/whitebox/stale_tick.log; \
+	if BENCH_DESIGN=$(WALKER_SLOT_QUEUE_FAULT)/design.json BENCH_BUILD=$(WALKER_SLOT_QUEUE_FAULT)/bench \
+	  $(WALKER_SLOT_QUEUE_FAULT)/tb/run_bench.sh --whitebox stale_tick; then \
+	  echo "walker-slot-queue-fault: stale_tick passed, the fault was missed"; exit 1; \
+	fi; \
+	[ -f $$log ] || { echo "walker-slot-queue-fault: no run"; exit 1; }; \
+	if grep 'BENCH ERROR' $$log | grep -qv ': walker queue: '; then \
+	  echo "walker-slot-queue-fault: stale_tick also failed on another check"; exit 1; \
+	fi; \
+	grep -m1 'BENCH ERROR.*: walker queue: ' $$log || { \
+	  echo "walker-slot-queue-fault: no error from the queue check"; exit 1; }; \
+	echo "walker-slot-queue-fault: caught by the queue check"
+
 .PHONY: walker-slot-mutants
 
 # coverage and mutants of the patched RTL under the ECO's bench

@@ -209,4 +209,17 @@ handoff7    f92016d   make handoff-walker-slot on clean5's build:     walker_slo
                       LEF and scan comparisons pass; 40 model
                       figures beyond 2 ps at SS, as handoff5
 ci20        f92016d   make ci on a clean clone, beside clean5: pass   this table
+queue1      f594b46+  white-box bench with the eviction-queue check,  queue_check1.rst
+                      both RTLs, every load: no violation, largest
+                      fill 3 of 4 (stale_tick, 510 posts); visit
+                      figures and the 21 faults unchanged
+queuefault1 f594b46+  make walker-slot-queue-fault: stale_tick        queue_check1.rst
+                      fails on the queue check alone, 5 entries at
+                      cycle 9019; the same fault passes the bench
+                      without the check
+wsrecord7   f594b46+  signoff run --record on clean5's walker slot    wsrecord7_summary.txt
+                      database with the lock copied, 4 threads:
+                      SIGNOFF PASS, 29 passed, lock compared;
+                      runs/signoff.csv rows of vru-walker_slot now
+                      from the release's build (setup 7.92 ps)
 =========== ========= =============================================== =========================

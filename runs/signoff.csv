@@ -28,7 +28,7 @@ vru-walker_slot,bench_stale_hammer_frag_cycles,2.176
 vru-walker_slot,bench_stale_hammer_wait_cycles,10
 vru-walker_slot,bench_stale_tick_frag_cycles,3.188
 vru-walker_slot,bench_stale_tick_wait_cycles,1032
-vru-walker_slot,cell_area_um2,7209.78
+vru-walker_slot,cell_area_um2,7209.9
 vru-walker_slot,core_area_um2,35055.7
 vru-walker_slot,die_area_um2,35932.6
 vru-walker_slot,excepted_endpoints,832
@@ -36,8 +36,8 @@ vru-walker_slot,exceptions,17
 vru-walker_slot,hold_slack_ns,0.002683
 vru-walker_slot,max_delays_ns,10.833
 vru-walker_slot,period_ns,0.833
-vru-walker_slot,power_mw,66.3149
-vru-walker_slot,setup_slack_ns,0.00936
+vru-walker_slot,power_mw,66.3157
+vru-walker_slot,setup_slack_ns,0.00792
 vru-walker_slot,synth_cells,46310
 vru-walker_slot,timed_endpoints,69491
-vru-walker_slot,wire_length_um,463078
+vru-walker_slot,wire_length_um,463178

@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 
 mode=${1:-runs}
 case "$mode" in
-  --faults) out=${BENCH_BUILD:-build/tb}/fault; defines="+define+BENCH_FAULT +define+BENCH_WHITEBOX" ;;
-  --whitebox) out=${BENCH_BUILD:-build/tb}/whitebox; defines="+define+BENCH_WHITEBOX" ;;
+  --faults) out=${BENCH_BUILD:-build/tb}/fault; defines="+define+BENCH_FAULT +define+BENCH_WHITEBOX ${bench:-tb}/evict_queue_check.sv" ;;
+  --whitebox) out=${BENCH_BUILD:-build/tb}/whitebox; defines="+define+BENCH_WHITEBOX ${bench:-tb}/evict_queue_check.sv" ;;
   *) out=${BENCH_BUILD:-build/tb}/rtl; defines="" ;;
 esac
 mkdir -p "$out"
@@ -17,7 +17,7 @@ verilator --binary --timing -Wno-fatal -j 4 --top-module vru_tb -Mdir "$out/obj"
   -o vru_tb > "$out/build.log" 2>&1 || { grep %Error "$out/build.log"; exit 1; }
 
 result() {
-  grep -v '^- ' "$1" | grep -v '^$' | tail -1
+  grep -v '^- \|^walker queue:' "$1" | grep -v '^$' | tail -1
 }
 
 # The walker's visit bound is checked inside the block, so only on the RTL and in a build of its own.

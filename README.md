@@ -139,7 +139,8 @@ Open:
 - release 1.1 (section above): the timing-model figures beyond 2 ps, each listed in the integration notes (row
   `handoff-walker-slot` in `signoff/pending`), and the visit bound when the whole table goes stale at one epoch tick,
   1,025 and 1,026 cycles against 1,024 (row `walker-slot-storm`, design review E8, three attempts);
-- the bench has no check that the walker's eviction queue never overflows (found in run e8a, `runs/stale_tick3.rst`);
+- the white-box bench now checks the walker's eviction queue for overflow and lost entries, which run e8a found
+  unchecked (`tb/evict_queue_check.sv`, runs queue1 and queuefault1, `runs/queue_check1.rst`);
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
