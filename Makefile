@@ -19,14 +19,16 @@ mutants:
 early:
 	signoff run signoff/vru.toml --early build/flow/results/asap7/vru/base/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)
 
-# the test command of CI: function checks with coverage and mutants, the flow through global placement with its
-# checks, the early sign-off run on the placed database, and the bench of the walker slot's patched copy
+# the test command of CI: function checks with coverage and mutants; the flow of release 1.0 and of the
+# compact derivative through global placement, side by side, with their checks and early sign-off runs;
+# the floorplan script's stop on a short pin edge; and the bench of the walker slot's patched copy
 ci:
 	$(MAKE) mutants
-	$(MAKE) flow-ci
-	$(MAKE) early
+	$(MAKE) -j2 flow-ci compact-flow-ci
+	$(MAKE) -j2 early compact-early
+	$(MAKE) compact-floorplan-fault
 	$(MAKE) walker-slot-bench
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # the complete sign-off, outside CI: the flow to GDS, the ECO on the routed block, every check of
 # signoff in every mode with the minimum-fragment workload's power, power and drop again with BIST
@@ -63,6 +65,7 @@ include flow/handoff.mk
 include flow/walker_slot.mk
 include flow/handoff_walker_slot.mk
 include flow/walker_slot_flow.mk
+include flow/compact.mk
 
 # own netlist simulations: scan shift through every chain, and no unknown control output after reset
 SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v

@@ -5,8 +5,8 @@ The plan was reviewed before any design work by working concrete cases through i
 could show. A second review of the fixed plan found six more cases, now settled in the interface specification. The third
 table keeps the weaknesses found during implementation, by reasoning about the RTL and in the bench runs. The last
 table is the review of the release 1.1 plan (the walker slot), held in the same way before its design work, with one
-further row (E7) found when the patched RTL was first run. A row is covered when its named run passes, and the status
-of each run is in the README.
+further row (E7) found when the patched RTL was first run. The review of the release 1.2 plan (the compact derivative)
+follows it. A row is covered when its named run passes, and the status of each run is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +303,10 @@ of each run is in the README.
        !state_we[0])``), so that the walk keeps one eviction in reserve across the two reads that find nothing to
        evict. It gave 1,022 on the committed case and 1,022 to 1,025 over seeds 1 to 12, still over the bound on two
        of them, and it rewires the released walk request logic, so it is not in the ECO. The rest of the miss is the
-       head and tail of the storm, 2 to 4 and 0 to 3 cycles with the phase of the tick. The bench has no check that
-       the eviction queue never overflows; only the two-key Murphi model caught a room rule that over-committed it.
+       head and tail of the storm, 2 to 4 and 0 to 3 cycles with the phase of the tick. A room rule that
+       over-committed the eviction queue once passed the bench, and only the two-key Murphi model caught it. The
+       white-box bench now checks the queue against a reference queue in every load (``tb/evict_queue_check.sv``,
+       run queue1), and fails on such a rule (``make walker-slot-queue-fault``, run queuefault1).
        Listed as open after three attempts.
      - ``make walker-slot-storm`` (white-box ``+test=stale_tick``, fails on the bound)
    * - E9
@@ -323,3 +325,54 @@ of each run is in the README.
        slew violation (sign-off run wsign4). Closed.
      - ``make handoff-walker-slot`` (``keep.log``, ``lef_keep_obstructions.py``, the abstract comparison; run
        handoff5), ``make walker-slot-wiring`` (run ws5), the electrical check of sign-off (run wsign4)
+
+Release 1.2, the compact derivative
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With release 1.0's channel widths the lookup row is 193.7 um wide in a 206.2 um core, so the south pins get one
+       region of 10.5 um. The 155 south pins need 18.3 um at one pin every second M5 track between the straps, and pin
+       placement fails.
+     - serious
+     - Each channel is sized from the cells that release 1.1 places in it, at 55% of its rows (key 19.0, state 13.9,
+       coverage 11.9, hold 14.7 um), which leaves the south pins 21.7 um. The floorplan script stops when an edge's
+       region is shorter than its pins need.
+     - the floorplan of run compact1; ``make compact-floorplan-fault`` (stops at 10.47 um for 18.34 um), and the pin
+       check of ``make compact-flow-ci`` in CI
+   * - C2
+     - The floorplan check of CI and the utilization script of ``make targets`` hard-code release 1.0's die and core, a
+       start of 52% and a placed ceiling of 65%, so both fail on the derivative, which places at about 68%.
+     - serious
+     - One parameter set per layout (``flow/variants.toml``) gives the outline, the start utilization, the placed
+       ceiling with its reason (70% for the derivative) and the floorplan's channels. The flow's settings, the
+       floorplan script and both checks read it.
+     - ``make compact-flow-ci`` in CI; ``make targets`` in ``make signoff-compact``
+   * - C3
+     - Budget figures of the plan were off: 13,500 um\ :sup:`2` of rows outside the halos, not 15,300, 12 bump sites
+       against 15, and routing demand up by about a tenth while cell density in the logic area rises by half.
+     - moderate
+     - The specification derives them again from the derivative's own synthesis (section Compact derivative).
+     - the specification; run compact1
+   * - C4
+     - A hold pair centred in the 54 um strip leaves 5.9 um above and below it, and the flops of ``hold_queue`` and
+       ``egress_arb`` alone fill 44% of the east region. The coverage channel's mouth lies under the pair.
+     - moderate
+     - The pair stands against the north edge, so that the strip over the row keeps full rows across the whole width
+       and the region west of the pair keeps its full height. The specification states where each unit sits.
+     - density map and global route congestion of run compact1
+   * - C5
+     - The early grid run was fixed at 50 mW while the heavier workload measures 66.3 mW, and the integration notes gave
+       the block's drop share from release 1.0's 15 bumps.
+     - moderate
+     - The early run takes its power from the parameter set (66.3 mW for the derivative) on the derivative's 12 bumps,
+       and the integration notes restate the drop share.
+     - ``make compact-ir-early`` (run cir1: 1.47% VDD, 1.07% VSS); the ``ir`` check of sign-off

@@ -11,6 +11,7 @@ them to egress or frees their buffers. It moves descriptors only, and the payloa
    specification
    interface
    model_checking
+   compact
    integration
    test
    design_review

@@ -419,3 +419,97 @@ sets pass their own checks. The changes are these; the second is open (row ``han
 Run handoff3, on the earlier build of run ws3, had let 0.001 um2 of the ECO's own obstructions lie outside v1.0's
 (one rerouted M3 wire), so no abstract with v1.0's obstructions was written, and had 64 and 32 model figures beyond
 the tolerance, the tck ports among them (``runs/handoff3_models.txt``).
+
+Compact derivative
+------------------
+
+The compact derivative (specification, chapter Compact derivative) is release 1.1's block on a smaller outline, with the
+same ports, edges, clocks, modes, resets, test access and port budgets. Everything above holds for it, except what this
+section gives. Its views are built from its own layout, so the top takes it as a new block: the outline, every pin
+position, the M7 bands and the bump sites move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 and 1.1
+     - compact derivative
+   * - die
+     - 231.565 x 155.173 um
+     - 208.345 x 139.783 um
+   * - west pins (``frag_*``)
+     - y 87.2 to 153.9 um
+     - region y 87.13 to 138.51 um
+   * - north pins (``acl_*``)
+     - the whole north edge
+     - region x 1.08 to 145.11 um, west of the hold pair
+   * - east pins (``egr_*``, ``free_*``)
+     - y 87.2 to 153.9 um
+     - region y 87.13 to 138.51 um
+   * - south pins
+     - x 1.08 to 34.8 um
+     - region x 1.08 to 22.75 um, in the order scan, TAP, AXI4-Lite, clocks and resets
+   * - M7 bands
+     - 9 bands, 134 tracks each, every 25.728 um
+     - 8 bands, 136 tracks each, every 25.984 um
+   * - bump sites over the block
+     - 8 VDD, 7 VSS
+     - 6 VDD, 6 VSS
+
+The pin regions are those that the floorplan script gives each group. The placer puts a group where its logic lies
+within its region, and the pins' exact positions are in the derivative's LEF abstract.
+
+The derivative's M7 bands, from its floorplan, with 1,088 of its 3,255 tracks (33.4%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x from (um)
+     - x to (um)
+   * - 1
+     - 8.816
+     - 17.520
+   * - 2
+     - 34.800
+     - 43.504
+   * - 3
+     - 60.784
+     - 69.488
+   * - 4
+     - 86.768
+     - 95.472
+   * - 5
+     - 112.752
+     - 121.456
+   * - 6
+     - 138.736
+     - 147.440
+   * - 7
+     - 164.720
+     - 173.424
+   * - 8
+     - 190.704
+     - 199.408
+
+The bumps follow the same checkerboard from 25 um inside the south-west corner, which over the smaller die gives 12
+pads. Their feed points lie on the M9 straps of each pad's rail, as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - rail
+     - pad centres, x and y (um)
+     - feed points
+   * - VDD
+     - (25, 25), (25, 125), (75, 75), (125, 25), (125, 125), (175, 75)
+     - 390
+   * - VSS
+     - (25, 75), (75, 25), (75, 125), (125, 75), (175, 25), (175, 125)
+     - 360
+
+With fewer pads the farthest point from a VDD pad grows from about 41 to about 66 um. On the grid alone at the heavier
+workload's 66.3 mW, the early drop run gives 1.47% on VDD and 1.07% on VSS for the derivative, against 0.83% and 1.07%
+for release 1.0's outline at the same power (run cir1). The block's share of the chip's drop budget is its own signed-off
+figure, as above, and not release 1.1's 0.81%.

@@ -51,10 +51,14 @@ export ADDER_MAP_FILE =
 export SYNTH_CANONICALIZE_TCL = $(VRU_FLOW)/synth_sync_list.tcl
 
 # floorplan
-# The outline was sized at RTL freeze (52% of the core for cells and macros of the synthesized
-# netlist, 3:2) and is fixed from then on, so a netlist change can't move it.
-export DIE_AREA  = 0 0 231.565 155.173
-export CORE_AREA = 1.08 1.08 230.472 153.9
+# The outline of each layout was sized from its synthesis (52% of the core for release 1.0, 65% for
+# the compact derivative, both 3:2) and is fixed from then on, so a netlist change can't move it.
+export VRU_LAYOUT ?= base
+export DIE_AREA  := $(shell python3 $(VRU_FLOW)/variant.py $(VRU_LAYOUT) die)
+export CORE_AREA := $(shell python3 $(VRU_FLOW)/variant.py $(VRU_LAYOUT) core)
+ifeq ($(strip $(CORE_AREA)),)
+  $(error no outline for layout $(VRU_LAYOUT) in $(VRU_FLOW)/variants.toml)
+endif
 
 # tapcell cuts the rows 2 um around every macro
 export MACRO_ROWS_HALO_X = 2

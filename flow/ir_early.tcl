@@ -1,12 +1,13 @@
 # Static drop of the supply grid alone, before the outline is frozen
 
-# The load is the planned 50 mW at the slow corner's 0.63 V: each macro at its estimated
+# The load is the layout's early power at the slow corner's 0.63 V (the planned 50 mW for
+# release 1.0, the measured 66.3 mW for the compact derivative): each macro at its estimated
 # power on its own pins, and the rest spread evenly over the rows through the tap cells.
 # The macros' Liberty is left out, since its power would come on top of these figures, and
 # the few cells that the floorplan step placed (tie cells) are unplaced in this session.
 
 set supply 0.63
-set total_power 50e-3
+set total_power [expr {[exec python3 $::env(VRU_FLOW)/variant.py $::env(VRU_LAYOUT) early_power_mw] * 1e-3}]
 set macro_power {fakeram7_256x256 7e-3 fakeram_256x128 4e-3 fakeram_256x64 2.5e-3}
 set limit_pct 2.4
 

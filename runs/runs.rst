@@ -33,6 +33,7 @@ eco8      277bb30   GDS (ECO variant)     +10.0      0           +5.8 ps (FF)   
 eco9      277bb30+  GDS (ECO variant)     +10.8      0           +2.8 ps (FF)           -          0     -                     eco11.rst
 eco10     277bb30+  GDS (ECO variant)     +13.8      0           +3.2 ps (FF)           -          0     -                     eco11.rst
 eco11     277bb30+  GDS (ECO variant)     +11.7      0           +2.7 ps (FF)           -          0     19,786 um2, 56.4%     eco11.rst
+compact1  907eb51+  global route (trial)  -11.5      -11.5       +12.0 ps, 430 buffers  0          -     18,467 um2, 65.2%     compact1.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
@@ -222,4 +223,10 @@ wsrecord7   f594b46+  signoff run --record on clean5's walker slot    wsrecord7_
                       SIGNOFF PASS, 29 passed, lock compared;
                       runs/signoff.csv rows of vru-walker_slot now
                       from the release's build (setup 7.92 ps)
+cir1        907eb51+  make compact-ir-early, grid alone at 66.3 mW    compact1.rst
+                      on 12 bumps: 1.47% VDD, 1.07% VSS (release
+                      1.0's outline at 66.3 mW: 0.83%, 1.07%)
+cearly1     907eb51+  make compact-early on compact1's placement:     compact1.rst
+                      lock, placement, exceptions, constrained, sdc
+                      pass (SIGNOFF PARTIAL, 5 passed)
 =========== ========= =============================================== =========================

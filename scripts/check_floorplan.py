@@ -10,12 +10,17 @@ import sys
 
 import odb
 
-# outline frozen at RTL freeze (specification, section RTL freeze), in um
-FROZEN_DIE_UM = (0.0, 0.0, 231.565, 155.173)
-FROZEN_CORE_UM = (1.08, 1.08, 230.472, 153.9)
-TARGET_UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 1.0
-PLACED_UTILIZATION_MAX_PCT = 65.0
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import variant  # noqa: E402
+
+# outline and utilization of the layout in VRU_LAYOUT, fixed when its synthesis sized it
+# (specification, sections RTL freeze and Compact derivative), in um and percent
+LAYOUT_NAME = variant.layout_name()
+LAYOUT = variant.load(LAYOUT_NAME)
+FROZEN_DIE_UM = tuple(LAYOUT["die"])
+FROZEN_CORE_UM = tuple(LAYOUT["core"])
+START_UTILIZATION_PCT = tuple(LAYOUT["start_utilization_pct"])
+PLACED_UTILIZATION_MAX_PCT = LAYOUT["placed_ceiling_pct"]
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
 FLUSH_UM = 0.1
@@ -30,8 +35,8 @@ LOOKUP_ROW = [("u_key_hi_0", "MY"), ("u_key_hi_1", "R0"),
               ("u_bitmap_0", "MY"), ("u_bitmap_1", "R0")]
 STACKED = {"u_key_lo_0": ("u_state_0", "MY"), "u_key_lo_1": ("u_state_1", "R0")}
 HOLD_PAIR = [("u_hold_0", "MY"), ("u_hold_1", "R0")]
-CHANNELS_UM = {("u_key_hi_0", "u_key_hi_1"): 24.0, ("u_state_0", "u_state_1"): 16.0,
-               ("u_bitmap_0", "u_bitmap_1"): 16.0, ("u_hold_0", "u_hold_1"): 16.0}
+CHANNELS = {("u_key_hi_0", "u_key_hi_1"): "key", ("u_state_0", "u_state_1"): "state",
+            ("u_bitmap_0", "u_bitmap_1"): "bitmap", ("u_hold_0", "u_hold_1"): "hold"}
 CHANNEL_TOLERANCE_UM = 1.0
 STACK_GAP_UM = 0.048
 
@@ -94,15 +99,17 @@ def check_outline(block, synth_block):
           f"outline: core is {core.dx() / dbu:.1f} x {core.dy() / dbu:.1f} um, aspect {aspect:.3f}, not {ASPECT} east-west")
     core_um2 = core.area() / dbu / dbu
     start = 100.0 * area_um2(synth_block, synth_block.getInsts()) / core_um2
-    check(abs(start - TARGET_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-          f"utilization: synthesized netlist fills {start:.1f}% of the core, target {TARGET_UTILIZATION_PCT}%")
+    low, high = START_UTILIZATION_PCT
+    check(low <= start <= high,
+          f"utilization: synthesized netlist fills {start:.1f}% of the core, not {low} to {high}% ({LAYOUT_NAME})")
     physical = re.compile(r"^(FILLER|DECAP)")
     placed = 100.0 * area_um2(block, [inst for inst in block.getInsts()
                                       if not physical.match(inst.getMaster().getName())]) / core_um2
     check(placed <= PLACED_UTILIZATION_MAX_PCT,
-          f"utilization: placed design fills {placed:.1f}% of the core, over {PLACED_UTILIZATION_MAX_PCT}%")
-    print(f"outline {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, utilization {start:.1f}% "
-          f"synthesized, {placed:.1f}% placed")
+          f"utilization: placed design fills {placed:.1f}% of the core, over {PLACED_UTILIZATION_MAX_PCT}% "
+          f"({LAYOUT['placed_ceiling_reason']})")
+    print(f"outline of {LAYOUT_NAME} {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, utilization {start:.1f}% "
+          f"synthesized, {placed:.1f}% placed (ceiling {PLACED_UTILIZATION_MAX_PCT}%)")
 
 
 def check_macros(block, halo_x, halo_y):
@@ -138,7 +145,10 @@ def check_macros(block, halo_x, halo_y):
         box = macros[name].getBBox()
         check(box.yMin() >= row_top and box.xMin() >= core.xMin() + core.dx() // 2,
               f"macros: {name} is not above the row in the east")
-    for (west, east), width in CHANNELS_UM.items():
+        if LAYOUT["hold_pair"] == "north":
+            check(core.yMax() - box.yMax() <= flush, f"macros: {name} is not on the north core edge")
+    for (west, east), channel in CHANNELS.items():
+        width = variant.channel_um(LAYOUT, channel, halo_x / dbu)
         gap = (macros[east].getBBox().xMin() - macros[west].getBBox().xMax()) / dbu
         check(abs(gap - width) <= CHANNEL_TOLERANCE_UM, f"macros: channel {west}-{east} is {gap:.2f} um, not {width}")
 

@@ -4,8 +4,14 @@ import os
 import re
 import sys
 
-TARGET_PCT = 52.0
-TOLERANCE_PCT = 1.0
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import variant  # noqa: E402
+
+# the start utilization and placed ceiling of the layout in VRU_LAYOUT (flow/variants.toml)
+LAYOUT_NAME = variant.layout_name()
+LAYOUT = variant.load(LAYOUT_NAME)
+START_PCT = tuple(LAYOUT["start_utilization_pct"])
+PLACED_CEILING_PCT = LAYOUT["placed_ceiling_pct"]
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
@@ -77,16 +83,20 @@ def main(path, synth_path):
     else:
         synth_cells, _, synth_macros = areas(synth)
         start = 100.0 * (synth_cells + synth_macros) / core_um2
-        verdict("UTILIZATION", synth_cells > 0 and abs(start - TARGET_PCT) <= TOLERANCE_PCT,
+        low, high = START_PCT
+        verdict("UTILIZATION", synth_cells > 0 and low <= start <= high,
                 f"synthesis {start:.1f}%: cells {synth_cells:,.0f} and macros {synth_macros:,.0f} um2 over "
-                f"core {core_um2:,.0f} um2 (limit {TARGET_PCT:.0f}% +-{TOLERANCE_PCT:.0f} at RTL freeze)")
+                f"core {core_um2:,.0f} um2 (limit {low:g} to {high:g}% for {LAYOUT_NAME})")
         print(f"UTILIZATION REPORT synthesis cells over the core less macros "
               f"{100.0 * synth_cells / free_um2:.1f}% ({synth_cells:,.0f} of {free_um2:,.0f} um2, no limit)")
 
     # this database
-    print(f"UTILIZATION REPORT {os.path.basename(path)} {100.0 * (cells + taps + macros) / core_um2:.1f}% "
-          f"of the core with taps and macros, cells over the core less macros {100.0 * cells / free_um2:.1f}% "
-          f"({cells:,.0f} of {free_um2:,.0f} um2, taps {taps:,.0f} um2, no limit in the specification)")
+    placed = 100.0 * (cells + taps + macros) / core_um2
+    verdict("PLACED", placed <= PLACED_CEILING_PCT,
+            f"{os.path.basename(path)} {placed:.1f}% of the core with taps and macros (ceiling "
+            f"{PLACED_CEILING_PCT:g}% for {LAYOUT_NAME}: {LAYOUT['placed_ceiling_reason']})")
+    print(f"UTILIZATION REPORT {os.path.basename(path)} cells over the core less macros {100.0 * cells / free_um2:.1f}% "
+          f"({cells:,.0f} of {free_um2:,.0f} um2, taps {taps:,.0f} um2)")
     return 1 if failures else 0
 
 
