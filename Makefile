@@ -20,12 +20,13 @@ early:
 	signoff run signoff/vru.toml --early build/flow/results/asap7/vru/base/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)
 
 # the test command of CI: function checks with coverage and mutants; the flow of release 1.0 and of the
-# compact derivative through global placement, side by side, with their checks and early sign-off runs;
+# compact derivative through global placement, side by side, with their checks and early sign-off runs
+# (two serial makes, since ORFS's steps can't share a job server);
 # the floorplan script's stop on a short pin edge; and the bench of the walker slot's patched copy
 ci:
 	$(MAKE) mutants
-	$(MAKE) -j2 flow-ci compact-flow-ci
-	$(MAKE) -j2 early compact-early
+	@status=0; $(MAKE) flow-ci & first=$$!; $(MAKE) compact-flow-ci || status=1; wait $$first || status=1; exit $$status
+	@status=0; $(MAKE) early & first=$$!; $(MAKE) compact-early || status=1; wait $$first || status=1; exit $$status
 	$(MAKE) compact-floorplan-fault
 	$(MAKE) walker-slot-bench
 	@echo "ci: 7 passed, 0 failed"

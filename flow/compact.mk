@@ -114,3 +114,8 @@ TRIAL_STAGE ?= 5_1_grt
 compact-trial-timing:
 	$(COMPACT_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trial_timing.tcl RUN_LOG_NAME_STEM=trial_timing_$(TRIAL_STAGE) \
 	  TRIAL_ODB=$(COMPACT_RESULTS)/$(TRIAL_STAGE).odb
+
+# hand-off views of the derivative from its ECO database, with the same checks as release 1.0's
+.PHONY: handoff-compact
+handoff-compact:
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(COMPACT_ECO_RESULTS) HANDOFF_OUT=$(CURDIR)/build/handoff_compact
