@@ -151,6 +151,12 @@ from the east edge, with a 14.7 um channel. This keeps two regions with full row
   ``policy_queue`` and ``verdict_merge`` under the north pins, and the east margin of 12 um with the strip below the
   pair, which holds ``egress_arb`` next to the east pins.
 
+In the trial placement (run compact1, after global route) the region above the row west of the pair holds 4,525
+um\ :sup:`2` of cells, 58% of its area, among them the whole policy queue, most of ``hold_queue`` and about half of
+``egress_arb``. The east margin holds the rest of ``egress_arb`` at 40%, and the hold channel is at 30%. The context
+pipeline keeps 390 um\ :sup:`2` above the row, mostly in the strip over the key and state channels, and the south-west
+corner holds 961 um\ :sup:`2` (48%) of ``csr_axi``, hash and ingress logic.
+
 Pins
 ~~~~
 

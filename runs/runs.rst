@@ -34,6 +34,8 @@ eco9      277bb30+  GDS (ECO variant)     +10.8      0           +2.8 ps (FF)   
 eco10     277bb30+  GDS (ECO variant)     +13.8      0           +3.2 ps (FF)           -          0     -                     eco11.rst
 eco11     277bb30+  GDS (ECO variant)     +11.7      0           +2.7 ps (FF)           -          0     19,786 um2, 56.4%     eco11.rst
 compact1  907eb51+  global route (trial)  -11.5      -11.5       +12.0 ps, 430 buffers  0          -     18,467 um2, 65.2%     compact1.rst
+croute1   1574497   GDS                   -9.4       -9.4        +4.0 ps (FF)           0          0     -                     compact_route1.rst
+ceco1     1574497   GDS (ECO variant)     +5.1       0           -0.5 ps (FF)           -          0     19,923 um2, 70.3%     compact_route1.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
@@ -229,4 +231,15 @@ cir1        907eb51+  make compact-ir-early, grid alone at 66.3 mW    compact1.r
 cearly1     907eb51+  make compact-early on compact1's placement:     compact1.rst
                       lock, placement, exceptions, constrained, sdc
                       pass (SIGNOFF PARTIAL, 5 passed)
+ci21        1574497   make ci on a clean clone beside the route,      this table
+                      niced: the flow of release 1.0 stopped under
+                      make -j2 (no rule for 2_1_floorplan.sdc)
+ci22        478166c   make ci on a clean clone beside the route,      this table
+                      niced, lock compared: pass, 20.4 minutes
+csign1      1574497   signoff run on ceco1, 8 threads: SIGNOFF FAIL,  compact_route1.rst
+                      25 passed; hold -0.5 ps (FF), one slew pin,
+                      tck clock slew 87.0 ps, no record row yet
+cown1       1574497   make compact-own-checks on ceco1: scan shift,   compact_route1.rst
+                      reset checks and white-box loads pass; skew
+                      core_clk 25.8, tck 28.2 ps, placed 70.7% fail
 =========== ========= =============================================== =========================

@@ -14,7 +14,7 @@ DEF): macros grey, standard cells coloured by unit (context
 pipeline red, hold queue blue, policy queue green, egress orange, registers pink, TAP and BIST cyan), clock, repair and
 hold buffers dark grey, taps light grey; fill and decap are left out.
 
-**Release 1.0 is commit e96b274, tagged v1.0.** One `make signoff` from a clean checkout of it (run signoff10) rebuilt
+**Release 1.0 is commit e96b274.** One `make signoff` from a clean checkout of it (run signoff10) rebuilt
 the flow and the ECO and gave **SIGNOFF PASS** for `vru`, with every own check passing, and `signoff run --release` on
 that build passed (run release1), and again with the row of design review I5 in `signoff/pending` (run release2). `make
 handoff` in the same checkout built every view and passed every check (run handoff1). Its layout is that of eco11, with
@@ -91,7 +91,7 @@ locked limits and a `[frozen]` table that holds it to release 1.0's ports, pins,
 The picture above is the routed ECO database of run ws5 (`scripts/layout_png.py`, colours as in release 1.0's
 picture; the walker's cells, the new ones among them, are mid grey).
 
-**Release 1.1 is made and tagged v1.1.** `make signoff` from a clean checkout of f92016d (run clean5, 8 threads) gives SIGNOFF PASS for release 1.0 (28 passed) and for the walker slot (29 passed; the lock is not compared outside the project's own tree) and passes every own check of both, among them the visit bound under flood, hammer, both at once and pause then stream. Its walker slot database has ws5's edit, route and repair lines and the same picture, byte for byte, and `signoff run --release` passes on it (run wsrelease6, 30 passed with the lock compared). Two items stay open and listed: the timing-model figures that move more than 2 ps, and the visit bound when the whole table goes stale at one epoch tick (E8). Release 1.0's figures above stand for v1.0.
+**Release 1.1 is commit f594b46, whose build is that of f92016d.** `make signoff` from a clean checkout of f92016d (run clean5, 8 threads) gives SIGNOFF PASS for release 1.0 (28 passed) and for the walker slot (29 passed; the lock is not compared outside the project's own tree) and passes every own check of both, among them the visit bound under flood, hammer, both at once and pause then stream. Its walker slot database has ws5's edit, route and repair lines and the same picture, byte for byte, and `signoff run --release` passes on it (run wsrelease6, 30 passed with the lock compared). Two items stay open and listed: the timing-model figures that move more than 2 ps, and the visit bound when the whole table goes stale at one epoch tick (E8). Release 1.0's figures above stand for v1.0.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
@@ -117,6 +117,52 @@ picture; the walker's cells, the new ones among them, are mid grey).
 | scan description against v1.0's | every change listed | released order kept, 21 flops added, `scan_out` of chains 3, 4, 6 inverted (`runs/handoff5_scan.txt`) | 3f59306, handoff5 | listed |
 | release bars of the ECO configuration (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock compared), on clean5's walker slot database; figures equal to wsign4's (`runs/wsrelease6_summary.txt`); wsrelease5 gave the same on clean4's | f92016d, wsrelease6 | met |
 
+## Release 1.2: the compact derivative
+
+![routed layout of the compact derivative after its ECO, run ceco1](runs/ceco1_routed.png)
+
+Release 1.2 adds `vru_compact`, release 1.1's block (the walker slot's patched RTL and bench, unchanged) on an outline
+for 65% utilization at synthesis instead of 52%, for the DPU's two instances. Its layout is new: a fresh synthesis,
+the flow variant `compact` and its ECO variant `compact_eco`, with the floorplan redesigned from the data flow (channels
+sized from their cells, the hold pair against the north edge, pin regions checked against their pins) and the grid,
+M7 bands and bumps laid again (specification, chapter Compact derivative; `doc/compact.rst`). Outline, start
+utilization, placed ceiling and floorplan of each layout come from one parameter set, `flow/variants.toml`. Its
+configuration is `signoff/vru_compact.toml` with the locked `signoff/vru_compact.limits.toml`. The picture is the
+routed ECO database of run ceco1, coloured as release 1.0's.
+
+**Release 1.2 is not made, and the derivative is not signed off.** Its flow, ECO, sign-off and own checks ran step by
+step in the working folder on commit 1574497 (runs compact1, croute1, ceco1, csign1, cown1; `runs/compact1.rst`,
+`runs/compact_route1.rst`); `make signoff-compact` from a clean checkout has not run. Sign-off (SIGNOFF FAIL, 25 passed) misses
+hold by 0.5 ps and slew by 2.8 ps, each on one pin, and the clock slew on the tck tree (87.0 ps against 60), and has no
+recorded figures yet; `make targets` misses the clock skew and the placed ceiling. Each is listed in `signoff/pending`
+after one attempt.
+
+| target | limit | release 1.1 | derivative | commit, run | state |
+|---|---|---|---|---|---|
+| die area | at most 29,500 um2 (derivative) | 35,932.6 um2 | 29,123.0 um2 (208.345 x 139.783 um) | 1574497, compact1 | met |
+| utilization at synthesis | at least 65% (derivative) | 52.6% | 65.2% (cells 5,858 and macros 12,608 um2, core 206.172 x 137.43 um) | 1574497, compact1; cown1 (`make targets`) | met |
+| placed share of the core | at most 70% (derivative), 65% (release 1.0) | 56.8% after the ECO | 68.0% after global placement; 70.7% after the ECO | 1574497, compact1; cown1 | missed after the ECO |
+| pin regions against their pins | every edge long enough | as release 1.0 | south 21.67 um for 18.34 um needed; west, north and east with room | 1574497, compact1 | met |
+| global route | no overflow | 0 | 0, usage 30.9% (release 1.0's flow 21.9%) | 1574497, compact1 | met |
+| routing, DRC, LVS | clean | clean | 0 router markers; DRC and LVS pass | 1574497, croute1, ceco1, csign1 | met |
+| setup, all modes, SS to FF | no negative slack | +7.92 ps | +5.07 ps at SS | 1574497, csign1 | met |
+| hold, all modes | no negative slack | +2.683 ps | -0.495 ps at FF, one scan input | 1574497, csign1 | missed |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over | one pin at 0.3228 ns against 0.32 at SS | 1574497, csign1 | missed |
+| clock slew | 60 ps | 57.9 ps | 87.0 ps at TT on 29 tck pins (`u_tap.dr_shift[19]`) | 1574497, csign1 | missed |
+| clock skew | 25 ps | core_clk 21.7, tck 14.8 ps (SS, release 1.0's tree) | core_clk 25.8 (SS) and 25.5 ps (FF); ctrl_clk 19.3 and 10.1 ps; tck 27.1 and 28.2 ps | 1574497, cown1 (`make targets`) | missed (core_clk, tck) |
+| scan chains | 16, within 2% | 16 of 424 to 432 | 16 of 425 to 426 (0.23%), one lockup latch | 1574497, cown1 | met |
+| scan shift and reset check on the netlist | pass | pass | pass, 16 chains; no unknown control output (netlist and RTL) | 1574497, cown1 | met |
+| visit bounds and eviction queue (white-box) | 1,024 cycles, no queue violation | 952, 751, 954, 948 | the same RTL: 952, 751, 954, 948; 0 queue violations | 1574497, cown1 | met |
+| SLVT share | at most 28% | 6.8% | 7.3% | 1574497, cown1 | met |
+| function checks on RTL and netlists, coverage, mutants, equivalence, crossings | pass | pass | pass (bench 17, gatesim 24, equiv, rtl, crossings) | 1574497, csign1 | met |
+| power, heavier workload | reported | 66.3 mW | 66.59 mW, minimum-fragment workload (BIST run not made) | 1574497, csign1 | reported |
+| static IR drop | at most 2.4% | 0.81% | 0.885% at the workload's power (early grid run 1.47% VDD, 1.07% VSS at 66.3 mW, run cir1) | 1574497, csign1 | met |
+| hand-off views | every view, every check | pass | not built (`make handoff-compact`) | - | not run |
+| CI with the derivative's flow | passes, near 20 minutes | - | pass in 20.4 minutes on a clean clone beside the ECO run, lock compared | 478166c, ci22 | met |
+
+A release is named by its commit; the repository carries no tags. To rebuild one, check out its commit and run `make
+signoff` (releases 1.0 and 1.1, both configurations) or, from release 1.2 on, `make signoff-compact`.
+
 ## Closed and open
 
 Closed: the specification, interface specification, integration notes, test description and review tables; the Python
@@ -131,16 +177,22 @@ hand-off views (`make handoff`) with their own checks; the project's own checks 
 targets from the database, the walker's visit bound and its check of passed sets), each seen to fail on a bad input;
 the age walker's candidate map (design review I1 closed, 1,312 to 195 cycles); the ECO's balancing of ctrl_clk, its
 trim of both trees without the lockup latch, and its port buffers; the clean `make signoff` of e96b274 and release 1.0
-(tag v1.0), with both netlist simulations (scan shift through every chain, `make scan-sim`, and BIST of all ten macros
-with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist. Release 1.1 (tag v1.1): the walker slot ECO, design review I5 closed but for the stale-tick case, with the clean
-`make signoff` of f92016d (run clean5) and its release run (wsrelease6).
+with both netlist simulations (scan shift through every chain, `make scan-sim`, and BIST of all ten macros
+with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `gatesim`) run on its final netlist. Release 1.1 (f594b46): the walker slot ECO, design review I5 closed but for the stale-tick case, with the clean
+`make signoff` of f92016d (run clean5) and its release run (wsrelease6). Since then: the white-box bench checks the walker's eviction
+queue against a reference in every load, and fails on a room rule that over-commits it (`tb/evict_queue_check.sv`, runs
+queue1 and queuefault1, `runs/queue_check1.rst`); `runs/signoff.csv` holds the walker slot's figures of the release's
+build (run wsrecord7).
 
 Open:
 - release 1.1 (section above): the timing-model figures beyond 2 ps, each listed in the integration notes (row
   `handoff-walker-slot` in `signoff/pending`), and the visit bound when the whole table goes stale at one epoch tick,
   1,025 and 1,026 cycles against 1,024 (row `walker-slot-storm`, design review E8, three attempts);
-- the white-box bench now checks the walker's eviction queue for overflow and lost entries, which run e8a found
-  unchecked (`tb/evict_queue_check.sv`, runs queue1 and queuefault1, `runs/queue_check1.rst`);
+- release 1.2, the compact derivative (section below): not signed off yet. Sign-off run csign1 misses hold by 0.5 ps
+  at FF on one scan input, slew by 2.8 ps on one pin and the tck tree's clock slew (87.0 ps against 60), and `make
+  targets` misses the clock skew (core_clk 25.8 ps, tck 28.2 ps against 25) and the placed ceiling (70.7% against
+  70%); each stands in `signoff/pending` after one attempt. `make signoff-compact` from a clean checkout, the BIST
+  power run, the hand-off views and `signoff run --release` on the derivative have not been run;
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
