@@ -93,3 +93,23 @@ The misses by class, and their causes as far as they are read:
 
 Not run: the BIST power run, the hand-off views, and the record of the
 figures in ``runs/signoff.csv`` (the run was made without ``--record``).
+
+Second ECO: a 14 ps hold margin (ceco2)
+---------------------------------------
+
+``make compact-eco-db COMPACT_ECO=compact_eco2 ECO_HOLD_MARGIN=14`` on the same routed database, beside csign1:
+
+.. code-block:: text
+
+   ECO repaired func_slow     setup     9.85 ps  tns       0.00 ps  hold    30.62 ps
+   ECO repaired func_fast     setup   178.83 ps  tns       0.00 ps  hold    14.00 ps
+   ECO added 943 BUFx2_ASAP7_75t_R
+   TRIM core_clk skew 37.0 ps before, setup -14.71 ps, hold 4.55 ps
+   TRIM core_clk skew 26.1 ps after 154 swaps, setup -13.81 ps, hold 4.69 ps
+
+The larger margin kept hold positive through the route (+4.69 ps), but its 943 hold buffers (against 154) cost setup,
+which fell to -13.81 ps after the route, and the core_clk spread stays at 26.1 ps. So the margin alone trades one
+miss for another, and the placed share can only rise. No sign-off or own check ran on ceco2. The next attempt has to
+take the hold cells out of the setup paths (hold repair after the route, on the routed database, or a margin per
+corner) rather than widen the margin.
+

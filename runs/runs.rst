@@ -36,6 +36,7 @@ eco11     277bb30+  GDS (ECO variant)     +11.7      0           +2.7 ps (FF)   
 compact1  907eb51+  global route (trial)  -11.5      -11.5       +12.0 ps, 430 buffers  0          -     18,467 um2, 65.2%     compact1.rst
 croute1   1574497   GDS                   -9.4       -9.4        +4.0 ps (FF)           0          0     -                     compact_route1.rst
 ceco1     1574497   GDS (ECO variant)     +5.1       0           -0.5 ps (FF)           -          0     19,923 um2, 70.3%     compact_route1.rst
+ceco2     1574497+  GDS (ECO variant)     -13.8      -           +4.7 ps (FF)           -          0     -                     compact_route1.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
