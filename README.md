@@ -135,7 +135,7 @@ step in the working folder on commit 1574497 (runs compact1, croute1, ceco1, csi
 `runs/compact_route1.rst`); `make signoff-compact` from a clean checkout has not run. Sign-off (SIGNOFF FAIL, 25 passed) misses
 hold by 0.5 ps and slew by 2.8 ps, each on one pin, and the clock slew on the tck tree (87.0 ps against 60), and has no
 recorded figures yet; `make targets` misses the clock skew and the placed ceiling. Each is listed in `signoff/pending`
-after one attempt.
+after one attempt, hold after two (runs ceco1 and ceco2).
 
 | target | limit | release 1.1 | derivative | commit, run | state |
 |---|---|---|---|---|---|
@@ -146,7 +146,7 @@ after one attempt.
 | global route | no overflow | 0 | 0, usage 30.9% (release 1.0's flow 21.9%) | 1574497, compact1 | met |
 | routing, DRC, LVS | clean | clean | 0 router markers; DRC and LVS pass | 1574497, croute1, ceco1, csign1 | met |
 | setup, all modes, SS to FF | no negative slack | +7.92 ps | +5.07 ps at SS | 1574497, csign1 | met |
-| hold, all modes | no negative slack | +2.683 ps | -0.495 ps at FF, one scan input | 1574497, csign1 | missed |
+| hold, all modes | no negative slack | +2.683 ps | -0.495 ps at FF, one scan input (ceco2's 14 ps hold margin: +4.69 ps, but setup -13.81 ps, no sign-off run) | 1574497, csign1; 1574497+, ceco2 | missed |
 | slew, capacitance, fanout | Liberty's limits | 0 pins over | one pin at 0.3228 ns against 0.32 at SS | 1574497, csign1 | missed |
 | clock slew | 60 ps | 57.9 ps | 87.0 ps at TT on 29 tck pins (`u_tap.dr_shift[19]`) | 1574497, csign1 | missed |
 | clock skew | 25 ps | core_clk 21.7, tck 14.8 ps (SS, release 1.0's tree) | core_clk 25.8 (SS) and 25.5 ps (FF); ctrl_clk 19.3 and 10.1 ps; tck 27.1 and 28.2 ps | 1574497, cown1 (`make targets`) | missed (core_clk, tck) |
@@ -191,7 +191,8 @@ Open:
 - release 1.2, the compact derivative (section below): not signed off yet. Sign-off run csign1 misses hold by 0.5 ps
   at FF on one scan input, slew by 2.8 ps on one pin and the tck tree's clock slew (87.0 ps against 60), and `make
   targets` misses the clock skew (core_clk 25.8 ps, tck 28.2 ps against 25) and the placed ceiling (70.7% against
-  70%); each stands in `signoff/pending` after one attempt. `make signoff-compact` from a clean checkout, the BIST
+  70%); each stands in `signoff/pending`, hold after two attempts (ceco1, and ceco2 with a 14 ps hold margin, which
+  kept hold at +4.69 ps but left setup at -13.81 ps), the others after one. `make signoff-compact` from a clean checkout, the BIST
   power run, the hand-off views and `signoff run --release` on the derivative have not been run;
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
