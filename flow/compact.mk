@@ -12,6 +12,13 @@ COMPACT_ORFS = $(ORFS) FLOW_VARIANT=$(COMPACT_VARIANT) VRU_LAYOUT=compact \
 # ECO and own checks see the compact layout through these
 compact_settings = VRU_LAYOUT=compact FLOW_RESULTS=$(COMPACT_RESULTS) VRU_RTL_FILES="$(abspath $(WALKER_SLOT_FILES))"
 
+# The derivative's ECO steps beyond release 1.0's (flow/eco.mk): tck register nets split above
+# 50 ps of clock slew at SS (TT's limit is 60 ps, and SS is slower), tck leaves trimmed, logic
+# drivers of slew violators sized up, failed trim sets tried again in halves, and hold repaired
+# again after the route with a 3 ps margin
+compact_eco_settings = ECO_TCK_SLEW=50 ECO_SLEW_DRIVERS=1 ECO_TRIM_TCK=1 \
+	ECO_TRIM_SPLIT=1 ECO_POST_HOLD_MARGIN=3
+
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-finish \
 	compact-flow-ci compact-checks compact-early compact-ir-early compact-eco-db compact-eco-check \
 	compact-floorplan-fault compact-own-checks signoff-compact compact-trial-timing
@@ -55,7 +62,8 @@ compact-ir-early:
 
 # ECO stage on the routed derivative, as for release 1.0
 compact-eco-db:
-	$(MAKE) --no-print-directory eco-db ECO_VARIANT=$(COMPACT_ECO) ECO_SOURCE=$(COMPACT_RESULTS) $(compact_settings)
+	$(MAKE) --no-print-directory eco-db ECO_VARIANT=$(COMPACT_ECO) ECO_SOURCE=$(COMPACT_RESULTS) $(compact_settings) \
+	  $(compact_eco_settings)
 
 compact-eco-check:
 	$(MAKE) --no-print-directory eco-check ECO_VARIANT=$(COMPACT_ECO) ECO_SOURCE=$(COMPACT_RESULTS) $(compact_settings)

@@ -77,9 +77,11 @@ export POST_GLOBAL_PLACE_TCL = $(VRU_FLOW)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(VRU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(VRU_FLOW)/cts_post.tcl
-# Hold margin: run signoff1 left -3.5 ps on a scan input and -2.7 ps at FF after a 5 ps margin.
+# Hold margin and hold cells per layout (flow/variants.toml): release 1.0's 12 ps, since run
+# signoff1 left -3.5 ps on a scan input and -2.7 ps at FF after a 5 ps margin.
 # Setup margin: extraction read 28 ps worse than global route there (-31.0 against -3.4 ps).
-export HOLD_SLACK_MARGIN      = 12
+export HOLD_SLACK_MARGIN      := $(shell python3 $(VRU_FLOW)/variant.py $(VRU_LAYOUT) flow_hold_margin_ps)
+export VRU_HOLD_CELLS         := $(shell python3 $(VRU_FLOW)/variant.py $(VRU_LAYOUT) hold_cells)
 export SETUP_SLACK_MARGIN     = 28
 
 # routing and final report

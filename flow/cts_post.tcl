@@ -181,7 +181,16 @@ foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
-repair_timing_helper
+# With hold cells for the layout (VRU_HOLD_CELLS, flow/variants.toml), setup is repaired first
+# without them, then hold with them; release 1.0 repairs both in one call.
+if {$::env(VRU_HOLD_CELLS) eq ""} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells $::env(VRU_HOLD_CELLS)]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells $::env(VRU_HOLD_CELLS)]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,11 +17,23 @@ ECO_TRIM_SKEW          ?= 20
 ECO_TRIM_SETUP_MARGIN  ?= 5
 ECO_TRIM_HOLD_MARGIN   ?= 3
 
+# Steps that release 1.0's ECO leaves out (0) and the compact derivative sets (flow/compact.mk):
+# the tck slew limit at SS in ps for splitting tck register nets, sizing up logic drivers of slew
+# violators, the trim of tck and its split of failed swap sets, and hold repair on the routed
+# database with its margin in ps (0: no such step)
+ECO_TCK_SLEW         ?= 0
+ECO_SLEW_DRIVERS     ?= 0
+ECO_TRIM_TCK         ?= 0
+ECO_TRIM_SPLIT       ?= 0
+ECO_POST_HOLD_MARGIN ?= 0
+
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
 	ECO_SOURCE_DIR=$(ECO_SOURCE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) \
 	ECO_TRIM_SKEW=$(ECO_TRIM_SKEW) ECO_TRIM_SETUP_MARGIN=$(ECO_TRIM_SETUP_MARGIN) \
-	ECO_TRIM_HOLD_MARGIN=$(ECO_TRIM_HOLD_MARGIN)
+	ECO_TRIM_HOLD_MARGIN=$(ECO_TRIM_HOLD_MARGIN) ECO_TCK_SLEW=$(ECO_TCK_SLEW) \
+	ECO_SLEW_DRIVERS=$(ECO_SLEW_DRIVERS) ECO_TRIM_TCK=$(ECO_TRIM_TCK) \
+	ECO_TRIM_SPLIT=$(ECO_TRIM_SPLIT) ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN)
 
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 
@@ -42,6 +54,15 @@ $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_4_eco_extract ECO_STEP=extract \
 $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_5_eco_trim ECO_STEP=trim
 endef
 
+# hold repair on the trimmed, routed database and the incremental route of its nets
+define eco-hold-steps
+cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_trimmed.odb
+$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_7_eco_hold ECO_STEP=hold
+$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_crossing.py RUN_LOG_NAME_STEM=6_0_8_eco_crossing \
+	ECO_CROSSING_STAGE=6_0_eco_hold
+$(ECO_RUN) RUN_LOG_NAME_STEM=6_0_9_eco_hold_route ECO_STEP=hold_route
+endef
+
 # The variant keeps the block's flow SDC, since the ECO changes no constraint
 define eco-finish-steps
 cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -53,7 +74,7 @@ define eco-check-steps
 $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_6_eco_check ECO_STEP=check
 endef
 
-.PHONY: eco eco-db eco-repair eco-route eco-trim eco-finish eco-check
+.PHONY: eco eco-db eco-repair eco-route eco-trim eco-hold eco-finish eco-check
 
 # repairs, route, trim, final report and GDS of the variant, built again only when the routed block
 # changes; make eco adds the check of every mode and corner against the figures before the ECO
@@ -61,6 +82,7 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb
 	$(eco-repair-steps)
 	$(eco-route-steps)
 	$(eco-trim-steps)
+	$(if $(filter-out 0,$(ECO_POST_HOLD_MARGIN)),$(eco-hold-steps))
 	$(eco-finish-steps)
 
 eco-db: $(ECO_RESULTS)/6_final.odb
@@ -76,6 +98,9 @@ eco-route:
 
 eco-trim:
 	$(eco-trim-steps)
+
+eco-hold:
+	$(eco-hold-steps)
 
 eco-finish:
 	$(eco-finish-steps)

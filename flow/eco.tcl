@@ -26,6 +26,16 @@ proc eco_net_pins {block} {
   return $pins
 }
 
+# the layout's hold cells (VRU_HOLD_CELLS, flow/variants.toml) free for hold repair only
+proc eco_hold_cells {free} {
+  if {![info exists ::env(VRU_HOLD_CELLS)] || $::env(VRU_HOLD_CELLS) eq ""} return
+  if {$free} {
+    unset_dont_use [get_lib_cells $::env(VRU_HOLD_CELLS)]
+  } else {
+    set_dont_use [get_lib_cells $::env(VRU_HOLD_CELLS)]
+  }
+}
+
 proc eco_cell {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -76,7 +86,9 @@ repair {
   repair_design -verbose
   source $::env(VRU_FLOW)/eco_slew.tcl
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  eco_hold_cells 1
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_hold_cells 0
   eco_report repaired $report
 
   # legalization of new and resized cells only
@@ -226,6 +238,184 @@ trim {
   write_db $results/6_1_fill.odb
 }
 
+hold {
+  # Hold repair on the routed, trimmed database with its own extraction (ECO_POST_HOLD_MARGIN).
+  # The full route of the route step moved hold at FF by 12.1 ps on the compact derivative, beyond
+  # the repair step's 8 ps margin (run ceco1), and a wider margin there cost setup (run ceco2).
+  # Here the few endpoints left get hold cells on extracted parasitics; only new cells are
+  # legalized, and only the nets that they rewire lose their wiring, with the nets whose lower
+  # wiring crosses a new cell (flow/eco_crossing.py); the hold_route step routes them.
+  eco_read_libraries
+  read_db $results/6_0_eco_trimmed.odb
+  set block [ord::get_db_block]
+  read_spef -name extracted $results/6_0_eco_routed.spef
+  eco_read_modes extracted
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set report [open $reports/eco.rpt a]
+  eco_report trimmed $report
+
+  remove_fillers
+  est::set_parasitics_src placement
+  set_dont_use $::env(DONT_USE_CELLS)
+  set cells {}
+  foreach inst [$block getInsts] { dict set cells [$inst getName] [eco_cell $inst] }
+  set net_pins [eco_net_pins $block]
+
+  eco_hold_cells 1
+  repair_timing -hold -hold_margin $::env(ECO_POST_HOLD_MARGIN) -verbose
+  eco_hold_cells 0
+
+  # repair_timing can leave endpoints that it gave up on (RSZ-0064): u_hold.out_word[42]/SI
+  # was such a one on the derivative's global-route database. Each endpoint still inside the
+  # margin gets a delay cell ahead of its pin, where its setup slack is over 20 ps, up to four
+  # rounds. Endpoint names are taken from the path ends before any pin is queried, since a
+  # path end read after a pin query crashed OpenSTA here.
+  proc eco_hold_endpoints {margin} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set pins [lmap end $ends { get_property $end endpoint }]
+    return [lsort -unique [lmap pin $pins { get_full_name $pin }]]
+  }
+  set delay_cell BUFx2_ASAP7_75t_R
+  if {[info exists ::env(VRU_HOLD_CELLS)] && $::env(VRU_HOLD_CELLS) ne ""} { set delay_cell HB1xp67_ASAP7_75t_R }
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  for {set round 0} {$round < 4} {incr round} {
+    set names [eco_hold_endpoints $::env(ECO_POST_HOLD_MARGIN)]
+    if {![llength $names]} break
+    set inserted 0
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+      if {![llength $pin]} {
+        puts "ECO hold: endpoint $name not found as a pin"
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < 20} {
+        puts "ECO hold: $name left, setup slack [format %.1f $setup] ps"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_post_hold_$mended -net_name eco_post_hold_net_$mended
+      incr mended
+      incr inserted
+    }
+    puts "ECO hold: round $round, [llength $names] endpoints within $::env(ECO_POST_HOLD_MARGIN) ps, $inserted $delay_cell inserted"
+    if {!$inserted} break
+  }
+  eco_report held $report
+
+  set new {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+  }
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} { dict set touched $name 1 }
+  }
+  set channel [open $results/6_0_eco_hold.cells w]
+  foreach inst $new { puts $channel [$inst getName] }
+  close $channel
+  set channel [open $results/6_0_eco_hold.nets w]
+  foreach name [dict keys $touched] { puts $channel $name }
+  close $channel
+  set line "ECO hold: [llength $new] cells added or resized, [dict size $touched] nets rewired or moved"
+  puts $line
+  puts $report $line
+  close $report
+  write_db $results/6_0_eco_hold.odb
+}
+
+hold_route {
+  # routes the nets that the hold step rewired, and those that cross its new cells, among the
+  # held wiring of all others (as the walker slot's incremental route, flow/walker_slot_route.tcl)
+  read_db $results/6_0_eco_hold.odb
+  set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
+  set names {}
+  foreach file {nets crossing} {
+    set channel [open $results/6_0_eco_hold.$file]
+    lappend names {*}[lsearch -all -inline -not [split [read $channel] "\n"] {}]
+    close $channel
+  }
+  set destroyed 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO hold route: wires of $destroyed nets removed"
+  set violations 0
+  set antenna_nets 0
+  set rounds 0
+  set unrouted {}
+  if {$destroyed} {
+    global_route -congestion_iterations 30 -congestion_report_file $reports/6_0_eco_hold_congestion.rpt
+    set drc $reports/6_0_eco_hold_drc.rpt
+    set arguments [list -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+      -verbose 1 -drc_report_iter_step 5]
+    detailed_route {*}$arguments
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      detailed_route {*}$arguments
+      incr rounds
+    }
+    set antenna_nets [check_antennas -report_file $reports/6_0_eco_hold_antennas.log]
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    set channel [open $drc]
+    set violations [regexp -all {violation type:} [read $channel]]
+    close $channel
+  }
+  set line "ECO hold route: $destroyed nets rerouted, $violations DRC violations after detailed route,\
+    $rounds antenna rounds, $antenna_nets antenna violations, [llength $unrouted] nets without wiring"
+  puts $line
+  set report [open $reports/eco.rpt a]
+  puts $report $line
+  close $report
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $results/6_1_fill.odb
+  if {$violations || $antenna_nets || [llength $unrouted]} {
+    error "ECO hold route: $violations DRC violations, $antenna_nets antenna violations and\
+      [llength $unrouted] unrouted nets are left: [lrange $unrouted 0 9]"
+  }
+}
+
 check {
   eco_read_libraries
   read_db $results/6_final.odb
@@ -269,6 +459,6 @@ check {
 }
 
 default {
-  error "ECO_STEP must be extract, repair, route, trim or check, not '$::env(ECO_STEP)'"
+  error "ECO_STEP must be extract, repair, route, trim, hold, hold_route or check, not '$::env(ECO_STEP)'"
 }
 }

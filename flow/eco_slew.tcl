@@ -49,3 +49,60 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$changed} break
 }
 puts "ECO: $upsized buffers sized up for slew, [llength [eco_slew_violators]] slew violators left"
+
+# Other drivers of slew violators
+# In run ceco1 one violator was left after the buffer rounds, _49941_/A2 at 0.3228 ns against
+# 0.32 ns at SS, since its driver is a logic cell. With ECO_SLEW_DRIVERS set (the compact
+# derivative), a driver that is not a buffer takes the next larger cell of its function and
+# flavour: the same name stem, the same pins, the next width up, no cell of DONT_USE_CELLS.
+proc eco_larger_master {master} {
+  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem size tail]} {
+    return NULL
+  }
+  set pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${stem}x(p?\\d+(?:p\\d+)?f?)${tail}\$" $name]} continue
+      if {[$other getWidth] <= [$master getWidth]} continue
+      if {[lsort [lmap term [$other getMTerms] {$term getName}]] ne $pins} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { set barred 1 }
+      }
+      if {$barred} continue
+      if {$best eq "NULL" || [$other getWidth] < [$best getWidth]} { set best $other }
+    }
+  }
+  return $best
+}
+
+if {$::env(ECO_SLEW_DRIVERS)} {
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach name [eco_slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {![llength $pin]} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [string match BUFx* [[$inst getMaster] getName]]} continue
+      set master [eco_larger_master [$inst getMaster]]
+      if {$master eq "NULL"} {
+        puts "ECO: no larger cell for [$inst getName] ([[$inst getMaster] getName]), driver of $name"
+        continue
+      }
+      puts "ECO: [$inst getName] [[$inst getMaster] getName] to [$master getName] for $name"
+      $inst swapMaster $master
+      incr changed
+    }
+    incr sized $changed
+    if {!$changed} break
+  }
+  puts "ECO: $sized other drivers sized up for slew, [llength [eco_slew_violators]] slew violators left"
+}

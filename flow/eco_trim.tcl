@@ -89,7 +89,47 @@ set trim_scenes {func_slow func_fast}
 lassign [trim_worst] setup_start hold_start
 set setup_floor [expr {min($setup_start, $::env(ECO_TRIM_SETUP_MARGIN))}]
 set hold_floor [expr {min($hold_start, $::env(ECO_TRIM_HOLD_MARGIN))}]
-foreach trim_clock {core_clk ctrl_clk} {
+# ECO_TRIM_TCK (the compact derivative) trims tck's leaves too
+set trim_clocks {core_clk ctrl_clk}
+if {$::env(ECO_TRIM_TCK)} { lappend trim_clocks tck }
+
+# A set of swaps is applied and kept if the larger skew falls and setup and hold keep their
+# floors; with ECO_TRIM_SPLIT (the compact derivative), a set that fails is tried again as two
+# halves, each kept or undone on its own, where release 1.0's trim stopped at the first failure.
+proc trim_try {changes clock round scene split} {
+  upvar leaves leaves skews skews skew skew swaps swaps setup_floor setup_floor hold_floor hold_floor
+  foreach change $changes {
+    lassign $change inst old new
+    $inst swapMaster $new
+  }
+  set new_leaves [trim_leaves $clock $::trim_scenes]
+  set new_skews [trim_skew $new_leaves $::trim_scenes]
+  lassign [trim_worst] setup hold
+  set line "TRIM round $round on $scene: [llength $changes] leaf drivers, skew\
+    [format %.1f [trim_largest $new_skews]] ps, setup [format %.2f $setup] ps, hold [format %.2f $hold] ps"
+  if {[trim_largest $new_skews] < $skew && $setup >= $setup_floor && $hold >= $hold_floor} {
+    puts "$line, kept"
+    set leaves $new_leaves
+    set skews $new_skews
+    set skew [trim_largest $new_skews]
+    incr swaps [llength $changes]
+    return 1
+  }
+  puts "$line, undone"
+  foreach change $changes {
+    lassign $change inst old new
+    $inst swapMaster $old
+  }
+  if {!$split || [llength $changes] < 2} { return 0 }
+  set half [expr {[llength $changes] / 2}]
+  set kept 0
+  foreach part [list [lrange $changes 0 [expr {$half - 1}]] [lrange $changes $half end]] {
+    incr kept [trim_try $part $clock $round $scene 0]
+  }
+  return [expr {$kept > 0}]
+}
+
+foreach trim_clock $trim_clocks {
 set leaves [trim_leaves $trim_clock $trim_scenes]
 set skews [trim_skew $leaves $trim_scenes]
 set skew [trim_largest $skews]
@@ -122,29 +162,7 @@ for {set round 0} {$round < 8 && $skew > $::env(ECO_TRIM_SKEW)} {incr round} {
     lappend changes [list $inst [$inst getMaster] $master]
   }
   if {![llength $changes]} break
-  foreach change $changes {
-    lassign $change inst old new
-    $inst swapMaster $new
-  }
-  set new_leaves [trim_leaves $trim_clock $trim_scenes]
-  set new_skews [trim_skew $new_leaves $trim_scenes]
-  lassign [trim_worst] setup hold
-  set line "TRIM round $round on $scene: [llength $changes] leaf drivers, skew\
-    [format %.1f [trim_largest $new_skews]] ps, setup [format %.2f $setup] ps, hold [format %.2f $hold] ps"
-  if {[trim_largest $new_skews] < $skew && $setup >= $setup_floor && $hold >= $hold_floor} {
-    puts "$line, kept"
-    set leaves $new_leaves
-    set skews $new_skews
-    set skew [trim_largest $new_skews]
-    incr swaps [llength $changes]
-  } else {
-    puts "$line, undone"
-    foreach change $changes {
-      lassign $change inst old new
-      $inst swapMaster $old
-    }
-    break
-  }
+  if {![trim_try $changes $trim_clock $round $scene $::env(ECO_TRIM_SPLIT)]} break
 }
 lassign [trim_worst] setup hold
 dict for {scene figures} $skews {

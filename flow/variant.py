@@ -38,7 +38,7 @@ def main(name, key):
     params = load(name)
     value = params[key]
     if isinstance(value, list):
-        print(" ".join(f"{item:g}" for item in value))
+        print(" ".join(item if isinstance(item, str) else f"{item:g}" for item in value))
     else:
         print(value)
 
