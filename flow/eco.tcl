@@ -306,6 +306,9 @@ hold {
     puts "ECO hold: round $round, [llength $names] endpoints within $::env(ECO_POST_HOLD_MARGIN) ps, $inserted $delay_cell inserted"
     if {!$inserted} break
   }
+  # slew on the route's extraction: the repair step judges slew on placement estimates of the
+  # nets it touches, so drivers of violators on the routed wiring are sized up here as there
+  source $::env(VRU_FLOW)/eco_slew.tcl
   eco_report held $report
 
   set new {}
