@@ -51,6 +51,12 @@ table. ``make signoff-compact`` builds and checks it from a clean checkout.
    * - placed ceiling
      - 65%
      - 70%
+   * - hold repair after the tree
+     - BUFx2 and up, 12 ps margin
+     - also the delay cells HB1xp67 to HB4xp67, 10 ps margin
+   * - ECO
+     - release 1.0's steps
+     - release 1.0's steps and those of section Repairs and ECO
 
 The outline, the start utilization, the placed ceiling, the channels and the hold pair's place of each layout are held
 in one parameter set, ``flow/variants.toml``. The flow's settings, the floorplan script, the floorplan check of CI and the
@@ -232,3 +238,28 @@ their estimates and 29.3 mW spread over the tap cells.
 
 Both are within the 2.4% limit at the simulated power. The block's share of the chip's drop budget is restated in the
 integration notes, section Compact derivative.
+
+Repairs and ECO
+---------------
+
+The derivative's flow and ECO are release 1.0's (specification, section Physical flow) with these differences, each
+set for the layout in ``flow/variants.toml`` or in ``flow/compact.mk``, so that release 1.0's flow and ECO are
+unchanged.
+
+- Hold repair after the tree and in the ECO may use the delay cells HB1xp67 to HB4xp67, which the platform's ``*xp*``
+  pattern otherwise bars; setup is repaired first without them. The hold cells after the tree took 266.2 um\ :sup:`2`
+  where BUFx2 cells took 358.5 (run croute2 against crebuild1), most of them ahead of scan inputs. The flow's hold
+  margin is 10 ps instead of 12, since the ECO repairs hold again after its route.
+- The ECO splits the tck register nets when any of them exceeds 50 ps of clock slew at SS: every such net gives its
+  registers to BUFx4 cells, one for each group of at most 8 neighbours, so that every tck register gets the same one
+  buffer level more. Release 1.0's tree reached the TAP registers with 57.9 ps at TT; the derivative's reached them
+  with 87.0 ps (run csign1), because they lie between the south-west corner and the key channel.
+- The ECO sizes up logic drivers of slew violators (release 1.0's sizes up buffers only), in its repair step and
+  again on the route's extraction.
+- The trim of the clock leaves covers tck as well, and a set of swaps that fails a margin is tried again as two
+  halves.
+- After the ECO's full route and trim, hold is repaired again on the route's extraction with a 3 ps margin, with a
+  delay cell ahead of any endpoint that ``repair_timing`` leaves, and only the nets that this touches, with those whose
+  lower wiring crosses a new cell, are routed again. The full route moved hold at FF by 12.1 ps in run ceco1, beyond
+  the repair step's 8 ps margin, and a 14 ps margin left setup at -13.81 ps after the route (run ceco2).
+

@@ -54,7 +54,8 @@ puts "ECO: $upsized buffers sized up for slew, [llength [eco_slew_violators]] sl
 # In run ceco1 one violator was left after the buffer rounds, _49941_/A2 at 0.3228 ns against
 # 0.32 ns at SS, since its driver is a logic cell. With ECO_SLEW_DRIVERS set (the compact
 # derivative), a driver that is not a buffer takes the next larger cell of its function and
-# flavour: the same name stem, the same pins, the next width up, no cell of DONT_USE_CELLS.
+# flavour: the same name stem, the same pins, the next width up, no cell of DONT_USE_CELLS;
+# where there is none, a buffer next to it drives its net.
 proc eco_larger_master {master} {
   if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem size tail]} {
     return NULL
@@ -90,15 +91,35 @@ if {$::env(ECO_SLEW_DRIVERS)} {
       if {![llength $pin]} continue
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
       if {[llength $driver] != 1} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      # the database's cell, found from the timing graph's: names with brackets are escaped in
+      # the database, so a lookup by name missed the scan flop u_ingress.head_data[104] in ceco3
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {$inst eq "NULL" || [string match BUFx* [[$inst getMaster] getName]]} continue
       set master [eco_larger_master [$inst getMaster]]
-      if {$master eq "NULL"} {
-        puts "ECO: no larger cell for [$inst getName] ([[$inst getMaster] getName]), driver of $name"
+      if {$master ne "NULL"} {
+        puts "ECO: [$inst getName] [[$inst getMaster] getName] to [$master getName] for $name"
+        $inst swapMaster $master
+        incr changed
         continue
       }
-      puts "ECO: [$inst getName] [[$inst getMaster] getName] to [$master getName] for $name"
-      $inst swapMaster $master
+      # No larger cell (a scan flop, whose larger sizes DONT_USE_CELLS bars): a BUFx6f next to
+      # the driver takes over the whole net, where the driver's setup slack allows its delay.
+      set slack [get_property $driver slack_max]
+      if {$slack < 30} {
+        puts "ECO: no larger cell for [$inst getName] ([[$inst getMaster] getName]), driver of $name,\
+          and [format %.1f $slack] ps of setup slack: left"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set index 0
+      while {[$block findInst eco_slew_buffer_$index] ne "NULL"} { incr index }
+      set net [get_full_name [get_nets -of_objects $driver]]
+      insert_buffer -net [get_nets -of_objects $driver] -buffer_cell BUFx6f_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+      puts "ECO: BUFx6f_ASAP7_75t_L eco_slew_buffer_$index now drives net $net of\
+        [$inst getName] ([[$inst getMaster] getName]) for $name"
       incr changed
     }
     incr sized $changed
