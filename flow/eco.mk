@@ -20,12 +20,14 @@ ECO_TRIM_HOLD_MARGIN   ?= 3
 # Steps that release 1.0's ECO leaves out (0) and the compact derivative sets (flow/compact.mk):
 # the tck slew limit at SS in ps for splitting tck register nets, sizing up logic drivers of slew
 # violators, the trim of tck and its split of failed swap sets, and hold repair on the routed
-# database with its margin in ps (0: no such step)
+# database with its margin in ps (0: no such step), and a full route after it (1) or only of the
+# nets that it touched (0)
 ECO_TCK_SLEW         ?= 0
 ECO_SLEW_DRIVERS     ?= 0
 ECO_TRIM_TCK         ?= 0
 ECO_TRIM_SPLIT       ?= 0
 ECO_POST_HOLD_MARGIN ?= 0
+ECO_HOLD_ROUTE_FULL  ?= 0
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
 	ECO_SOURCE_DIR=$(ECO_SOURCE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -33,7 +35,8 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
 	ECO_TRIM_SKEW=$(ECO_TRIM_SKEW) ECO_TRIM_SETUP_MARGIN=$(ECO_TRIM_SETUP_MARGIN) \
 	ECO_TRIM_HOLD_MARGIN=$(ECO_TRIM_HOLD_MARGIN) ECO_TCK_SLEW=$(ECO_TCK_SLEW) \
 	ECO_SLEW_DRIVERS=$(ECO_SLEW_DRIVERS) ECO_TRIM_TCK=$(ECO_TRIM_TCK) \
-	ECO_TRIM_SPLIT=$(ECO_TRIM_SPLIT) ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN)
+	ECO_TRIM_SPLIT=$(ECO_TRIM_SPLIT) ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN) \
+	ECO_HOLD_ROUTE_FULL=$(ECO_HOLD_ROUTE_FULL)
 
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 
@@ -52,11 +55,12 @@ define eco-trim-steps
 $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_4_eco_extract ECO_STEP=extract \
 	ECO_EXTRACT_ODB=$(ECO_RESULTS)/6_0_eco_routed.odb ECO_EXTRACT_SPEF=$(ECO_RESULTS)/6_0_eco_routed.spef
 $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_5_eco_trim ECO_STEP=trim
+cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_trimmed.odb
 endef
 
-# hold repair on the trimmed, routed database and the incremental route of its nets
+# hold repair on the trimmed, routed database (the trim's output, kept as 6_0_eco_trimmed.odb so
+# that the hold steps can run again) and the route of its nets
 define eco-hold-steps
-cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_trimmed.odb
 $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_7_eco_hold ECO_STEP=hold
 $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_crossing.py RUN_LOG_NAME_STEM=6_0_8_eco_crossing \
 	ECO_CROSSING_STAGE=6_0_eco_hold

@@ -365,6 +365,16 @@ hold_route {
     lappend names {*}[lsearch -all -inline -not [split [read $channel] "\n"] {}]
     close $channel
   }
+  # With ECO_HOLD_ROUTE_FULL (the compact derivative) every signal wire goes, as in the route
+  # step, and the block is routed again along the kept guides: in run ceco3 the incremental
+  # route among the held wiring stopped at 113 markers (metal spacing and shorts, on the
+  # rerouted nets and around the ctrl_clk delay chain by the west edge).
+  if {[info exists ::env(ECO_HOLD_ROUTE_FULL)] && $::env(ECO_HOLD_ROUTE_FULL)} {
+    set names {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} { lappend names [$net getName] }
+    }
+  }
   set destroyed 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
@@ -385,7 +395,31 @@ hold_route {
     set drc $reports/6_0_eco_hold_drc.rpt
     set arguments [list -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
       -verbose 1 -drc_report_iter_step 5]
-    detailed_route {*}$arguments
+    # The router can stop on a pin of an untouched net that has no access point among the held
+    # wires (DRT-1231; u_policy.g_entry[0].data[333]/SE in run ceco3, far from the new cells).
+    # Such a pin's net loses its wiring too, and the route starts again, up to five times.
+    set released {}
+    for {set attempt 0} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route {*}$arguments} message]
+      set text [utl::teeStringEnd]
+      if {!$failed} break
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+      if {$attempt >= 5 || ![llength $pins]} {
+        error "ECO hold route: detailed route failed ($message) after [llength $released] released nets"
+      }
+      foreach {match pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "ECO hold route: no cell for pin $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "ECO hold route: no wired net on pin $pin" }
+        odb::dbWire_destroy [$net getWire]
+        lappend released [$net getName]
+        puts "ECO hold route: pin $pin has no access point, wiring of [$net getName] removed"
+      }
+      global_route -congestion_iterations 30 -congestion_report_file $reports/6_0_eco_hold_congestion.rpt
+    }
     set rounds 0
     while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
       repair_antennas
@@ -403,7 +437,8 @@ hold_route {
     set violations [regexp -all {violation type:} [read $channel]]
     close $channel
   }
-  set line "ECO hold route: $destroyed nets rerouted, $violations DRC violations after detailed route,\
+  if {![info exists released]} { set released {} }
+  set line "ECO hold route: $destroyed nets rerouted and [llength $released] released for pin access, $violations DRC violations after detailed route,\
     $rounds antenna rounds, $antenna_nets antenna violations, [llength $unrouted] nets without wiring"
   puts $line
   set report [open $reports/eco.rpt a]

@@ -56,3 +56,44 @@ setup after the repair at global route       +28.0 ps                +2.8 ps
 The repairs after placement put most of the area back (2,159 buffers in the placement's own repair; 385 buffers and
 3,577 resized cells in the setup repair after the tree, against croute2's 101 and 827; 547 buffers and 1,329 resized
 cells at global route), and setup lost 25 ps, so the flow keeps the resizer's changes.
+
+ECO (ceco3)
+-----------
+
+``make compact-eco-db`` on croute2's routed database, with the derivative's ECO settings (``flow/compact.mk``). The run
+went step by step, not in one make: the route step ended well, but the script was edited while it ran and OpenSTA's
+reader then read on from a stale offset and stopped after the step (it reads the script command by command); the trim
+was first run without the derivative's settings and was run again; the hold step's route was first incremental and
+stopped (below). The figures are those of the steps as committed in the commit named with the sign-off run.
+
+.. code-block:: text
+
+   ECO before func_slow     setup   -20.09 ps  tns     -20.09 ps  hold     4.38 ps
+   ECO before func_fast     setup   205.06 ps  tns       0.00 ps  hold     1.70 ps
+   ECO before limit violators in all scenes: slew 53, capacitance 0, fanout 0
+   ECO: tck register clock slew up to 77.5 ps at SS
+   ECO: 9 tck nets split with 14 buffers, slew limit 50 ps at SS
+   ECO: 347 core_clk leaves, mean latency 319.5 to 362.2 ps, target 354.5 ps
+   ECO: 319 delay cells at core_clk leaf inputs, leaf mean latency now 347.5 to 373.8 ps
+   ECO repaired func_slow     setup    10.10 ps  tns       0.00 ps  hold    21.09 ps
+   ECO repaired func_fast     setup   203.67 ps  tns       0.00 ps  hold     8.05 ps
+   ECO cells added 597, resized 93, moved 0, removed 0   (238 HB4xp67 hold cells, 329 BUFx2 leaf delay cells)
+   ECO route: 0 DRC violations after detailed route      (markers 18,291, 3,504, 2,607, 214, 23, 10, 10, 1, 1, 0)
+   TRIM core_clk skew 34.1 ps before, setup 5.76 ps, hold -3.14 ps
+   TRIM core_clk skew 23.1 ps after 137 swaps, setup 9.13 ps, hold -0.91 ps
+   TRIM ctrl_clk skew 18.6 ps after 8 swaps (25.2 before)
+   TRIM tck skew 16.8 ps after 3 swaps (21.5 before)
+   ECO held func_fast     setup   207.40 ps  tns       0.00 ps  hold     3.99 ps   (one hold cell)
+   ECO held limit violators in all scenes: slew 0   (place11618/A, 322 ps at SS, now behind a BUFx6f)
+
+The full route again moved hold at FF (8.05 to -3.14 ps), the trim brought it to -0.91 ps, and the hold step after the
+route repaired it on the route's extraction with one cell. The one slew violator after the route (``place11618/A``)
+is driven by a scan flop, whose larger sizes ``DONT_USE_CELLS`` bars, and the slew step first missed it, because it
+looked the flop up by a name with brackets; it now finds the database cell from the timing graph and puts a BUFx6f
+next to such a driver (commit d4e4815).
+
+The hold step's route first ran only on the nets that it touched (7 nets and those crossing its cells): the router
+stopped on a pin without access point on an untouched scan-enable net (DRT-1231, ``u_policy.g_entry[0].data[333]/SE``),
+and with that net released as well it ended with 113 markers that it did not clear in 64 iterations (metal spacing and
+shorts, on the rerouted nets and around the ctrl_clk delay chain at the west edge). The derivative's hold step now
+routes the whole block again along the kept guides, as the route step does (``ECO_HOLD_ROUTE_FULL``).
