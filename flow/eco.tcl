@@ -365,16 +365,6 @@ hold_route {
     lappend names {*}[lsearch -all -inline -not [split [read $channel] "\n"] {}]
     close $channel
   }
-  # With ECO_HOLD_ROUTE_FULL (the compact derivative) every signal wire goes, as in the route
-  # step, and the block is routed again along the kept guides: in run ceco3 the incremental
-  # route among the held wiring stopped at 113 markers (metal spacing and shorts, on the
-  # rerouted nets and around the ctrl_clk delay chain by the west edge).
-  if {[info exists ::env(ECO_HOLD_ROUTE_FULL)] && $::env(ECO_HOLD_ROUTE_FULL)} {
-    set names {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} { lappend names [$net getName] }
-    }
-  }
   set destroyed 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
@@ -390,8 +380,30 @@ hold_route {
   set antenna_nets 0
   set rounds 0
   set unrouted {}
+  # With ECO_HOLD_ROUTE_FULL (the compact derivative), once the touched nets have their guides,
+  # every signal wire goes, as in the route step, and the block is routed again along the kept
+  # guides: in run ceco3 the incremental route among the held wiring stopped at 113 markers
+  # (metal spacing and shorts, on the rerouted nets and around the ctrl_clk delay chain by the
+  # west edge). Removing every wire before the global route gave every net a new global route,
+  # the clock nets too, and left setup at -100.5 ps and hold at -87.8 ps (run ceco3).
+  if {[info exists ::env(ECO_HOLD_ROUTE_FULL)] && $::env(ECO_HOLD_ROUTE_FULL)} {
+    if {$destroyed} {
+      global_route -congestion_iterations 30 -congestion_report_file $reports/6_0_eco_hold_congestion.rpt
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "ECO hold route: every signal wire removed, guides kept"
+  }
   if {$destroyed} {
-    global_route -congestion_iterations 30 -congestion_report_file $reports/6_0_eco_hold_congestion.rpt
+    if {!([info exists ::env(ECO_HOLD_ROUTE_FULL)] && $::env(ECO_HOLD_ROUTE_FULL))} {
+      global_route -congestion_iterations 30 -congestion_report_file $reports/6_0_eco_hold_congestion.rpt
+    }
     set drc $reports/6_0_eco_hold_drc.rpt
     set arguments [list -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
       -verbose 1 -drc_report_iter_step 5]

@@ -37,6 +37,10 @@ compact1  907eb51+  global route (trial)  -11.5      -11.5       +12.0 ps, 430 b
 croute1   1574497   GDS                   -9.4       -9.4        +4.0 ps (FF)           0          0     -                     compact_route1.rst
 ceco1     1574497   GDS (ECO variant)     +5.1       0           -0.5 ps (FF)           -          0     19,923 um2, 70.3%     compact_route1.rst
 ceco2     1574497+  GDS (ECO variant)     -13.8      -           +4.7 ps (FF)           -          0     -                     compact_route1.rst
+crebuild1 c3e157a   global route          -11.5      -11.5       +12.0 ps, BUFx2        0          -     70.60% placed         compact_route2.rst
+croute2   fe6fe55   GDS                   +28.0      0           +10.0 ps, HB4xp67      0          0     70.21% placed (GRT)   compact_route2.rst
+cgk1      fe6fe55+  global route (trial)  +2.8       0           +10.0 ps               0          -     70.09% placed         compact_route2.rst
+ceco3     b2595ff+  GDS (ECO variant)     see rec.   -           see record             -          0     see record            compact_route2.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's

@@ -14,6 +14,33 @@ vru,setup_slack_ns,0.011687
 vru,synth_cells,46063
 vru,timed_endpoints,69302
 vru,wire_length_um,461401
+vru-compact,bench_flood_frag_cycles,2.098
+vru-compact,bench_flood_hammer_frag_cycles,2.546
+vru-compact,bench_flood_hammer_wait_cycles,8
+vru-compact,bench_flood_wait_cycles,8
+vru-compact,bench_hammer_frag_cycles,2.126
+vru-compact,bench_hammer_wait_cycles,8
+vru-compact,bench_latency_cycles,6
+vru-compact,bench_pause_stream_frag_cycles,2.538
+vru-compact,bench_pause_stream_wait_cycles,8
+vru-compact,bench_slot_cycles,1.999
+vru-compact,bench_stale_hammer_frag_cycles,2.176
+vru-compact,bench_stale_hammer_wait_cycles,10
+vru-compact,bench_stale_tick_frag_cycles,3.188
+vru-compact,bench_stale_tick_wait_cycles,1032
+vru-compact,cell_area_um2,7218.08
+vru-compact,core_area_um2,28334.2
+vru-compact,die_area_um2,29123.1
+vru-compact,excepted_endpoints,832
+vru-compact,exceptions,17
+vru-compact,hold_slack_ns,0.004301
+vru-compact,max_delays_ns,10.833
+vru-compact,period_ns,0.833
+vru-compact,power_mw,66.4371
+vru-compact,setup_slack_ns,0.01138
+vru-compact,synth_cells,46375
+vru-compact,timed_endpoints,69491
+vru-compact,wire_length_um,477915
 vru-walker_slot,bench_flood_frag_cycles,2.098
 vru-walker_slot,bench_flood_hammer_frag_cycles,2.546
 vru-walker_slot,bench_flood_hammer_wait_cycles,8
