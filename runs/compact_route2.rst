@@ -96,4 +96,66 @@ The hold step's route first ran only on the nets that it touched (7 nets and tho
 stopped on a pin without access point on an untouched scan-enable net (DRT-1231, ``u_policy.g_entry[0].data[333]/SE``),
 and with that net released as well it ended with 113 markers that it did not clear in 64 iterations (metal spacing and
 shorts, on the rerouted nets and around the ctrl_clk delay chain at the west edge). The derivative's hold step now
-routes the whole block again along the kept guides, as the route step does (``ECO_HOLD_ROUTE_FULL``).
+routes the whole block again along the kept guides, as the route step does (``ECO_HOLD_ROUTE_FULL``). Its first version
+removed every wire before the global route, which then routed every net anew, the clock nets too: the ECO's check
+read setup -100.5 ps at SS, hold -87.8 ps at FF and 146 slew violators, and a sign-off run on that database was
+stopped. With the guides of the touched nets made first and every wire removed after (commit f797e56), the full route
+converged in 23 minutes (markers 18,033, 3,567, 2,647, 103, 9, 0).
+
+The database that this last route read was the one that the stopped incremental route had written, which already held
+the hold step's three cell changes (one HB4xp67, one resized buffer and the BUFx6f for ``place11618/A``), so the hold
+step found nothing more to do, and the route started from the flow's and the ECO's guides with the guides of the nets
+that the incremental attempts had routed. A run of ``make compact-eco-db`` from the start makes the same three changes
+and the guides of those nets afresh; it has not been run.
+
+.. code-block:: text
+
+   ECO check (make compact-eco-check), before the ECO -> after:
+   func_slow       setup -20.1 -> 11.4 ps    hold 4.4 -> 11.9 ps
+   func_fast       setup 205.1 -> 205.1 ps   hold 1.7 -> 3.1 ps
+   max slew violators: 53 -> 0
+   ECO: every scene meets setup and hold, and no limit is violated
+
+.. image:: ceco3_routed.png
+
+Routed ECO database of run ceco3, coloured as the picture of release 1.0.
+
+Sign-off (csign2) and own checks (cown2)
+----------------------------------------
+
+``signoff run signoff/vru_compact.toml -j 8 --record`` on ceco3's database, commit f797e56, 15.5 minutes:
+``SIGNOFF PASS vru-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The record
+check is not applicable on the run that writes the figures; ``runs/signoff.csv`` now holds the derivative's rows.
+Before it, a run with the pending rows of ceco1's misses still in place failed only on those rows ("nothing fails
+under the pending row"); the rows were removed and the run made again. Check lines and figures are in
+``csign2_summary.txt``, the worst setup and hold path of each mode in ``csign2_paths.txt``.
+
+======================================= ===================== =====================
+figure                                  csign1 (ceco1)        csign2 (ceco3)
+======================================= ===================== =====================
+setup, all modes, SS to FF              +5.07 ps              +11.38 ps
+hold, all modes                         -0.495 ps (FF)        +4.30 ps
+slew pins over the limit                1                     0
+clock slew at TT                        87.0 ps (tck)         51.3 ps
+port skew                               16.7 ps               14.9 ps
+power, minimum-fragment workload        66.59 mW              66.44 mW
+static drop                             0.885%                0.919%
+cell area                               7,314.8 um2           7,218.1 um2
+placed cells                            56,118                53,699
+======================================= ===================== =====================
+
+``make compact-own-checks`` on the same database (run cown2): scan shift through all 16 chains (425 to 426 flops),
+the four-state reset check on the netlist and on the RTL, and every white-box load with the visit bounds (largest gap
+954 cycles) and the eviction-queue check (0 violations) pass. ``make targets`` passes the outline, utilization at
+synthesis (65.2%), SLVT share (7.7%), scan chains, ctrl_clk skew (19.6 and 10.2 ps) and tck skew (17.9 and 14.3 ps),
+and misses two:
+
+.. code-block:: text
+
+   PLACED FAIL 6_final.odb 70.4% of the core with taps and macros (ceiling 70% for compact ...)
+   CLOCK FAIL core_clk slow skew 25.3 ps, late arrivals at 6424 registers (limit 25 ps)
+   CLOCK PASS core_clk fast skew 20.4 ps, late arrivals at 6424 registers (limit 25 ps)
+
+The trim left core_clk at 23.1 ps by its own measure before the hold step's full route moved the leaves again. Both
+misses stay in ``signoff/pending`` with their attempts.
+

@@ -40,7 +40,7 @@ ceco2     1574497+  GDS (ECO variant)     -13.8      -           +4.7 ps (FF)   
 crebuild1 c3e157a   global route          -11.5      -11.5       +12.0 ps, BUFx2        0          -     70.60% placed         compact_route2.rst
 croute2   fe6fe55   GDS                   +28.0      0           +10.0 ps, HB4xp67      0          0     70.21% placed (GRT)   compact_route2.rst
 cgk1      fe6fe55+  global route (trial)  +2.8       0           +10.0 ps               0          -     70.09% placed         compact_route2.rst
-ceco3     b2595ff+  GDS (ECO variant)     see rec.   -           see record             -          0     see record            compact_route2.rst
+ceco3     f797e56   GDS (ECO variant)     +11.4      0           +4.3 ps (FF)           -          0     70.4% placed          compact_route2.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
@@ -52,6 +52,11 @@ e59e4c3, route5 from synthesis; eco5 sourced ``flow/eco_slew.tcl``, committed wi
 setup before repair; route5's figures are sign-off's (run signoff3) and eco5's those of its repair step. WNS and TNS
 from route1 on are with propagated clocks after the tree's repair or after global route, hold is the flow's own repair;
 route4's figures are sign-off's (run signoff1), with DRC as the router's markers.
+
+crebuild1 is compact1's flow run again on a new machine through global route; croute2's flow is that of fe6fe55 and
+cgk1 added ``GPL_KEEP_OVERFLOW=0`` on the command line (not committed). ceco3 ran step by step with the ECO scripts as
+they were committed in fe6fe55 to f797e56 (its record says which step ran with which); its figures are sign-off's (run
+csign2).
 
 place0 ran on the RTL of that commit with the flow scripts as they stood, before they were committed; its netlist had
 45,113 cells. mutants0 (bd14b0e+) ran on that commit with compute-stage RTL changes in progress that were committed
@@ -247,4 +252,13 @@ csign1      1574497   signoff run on ceco1, 8 threads: SIGNOFF FAIL,  compact_ro
 cown1       1574497   make compact-own-checks on ceco1: scan shift,   compact_route1.rst
                       reset checks and white-box loads pass; skew
                       core_clk 25.8, tck 28.2 ps, placed 70.7% fail
+ci23        f08dd86   make ci on a clean clone beside the ECO run,    this table
+                      lock compared: pass, 15.5 minutes
+csign2      f797e56   signoff run --record on ceco3, 8 threads:       compact_route2.rst
+                      SIGNOFF PASS vru-compact, 28 passed; setup
+                      +11.38, hold +4.30 ps, clock slew 51.3 ps
+cown2       f797e56   make compact-own-checks on ceco3: scan shift,   compact_route2.rst
+                      reset checks, white-box loads and queue check
+                      pass; core_clk skew 25.3 ps (SS), placed 70.4%
+                      fail
 =========== ========= =============================================== =========================

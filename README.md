@@ -119,46 +119,49 @@ picture; the walker's cells, the new ones among them, are mid grey).
 
 ## Release 1.2: the compact derivative
 
-![routed layout of the compact derivative after its ECO, run ceco1](runs/ceco1_routed.png)
+![routed layout of the compact derivative after its ECO, run ceco3](runs/ceco3_routed.png)
 
 Release 1.2 adds `vru_compact`, release 1.1's block (the walker slot's patched RTL and bench, unchanged) on an outline
 for 65% utilization at synthesis instead of 52%, for the DPU's two instances. Its layout is new: a fresh synthesis,
 the flow variant `compact` and its ECO variant `compact_eco`, with the floorplan redesigned from the data flow (channels
 sized from their cells, the hold pair against the north edge, pin regions checked against their pins) and the grid,
 M7 bands and bumps laid again (specification, chapter Compact derivative; `doc/compact.rst`). Outline, start
-utilization, placed ceiling and floorplan of each layout come from one parameter set, `flow/variants.toml`. Its
-configuration is `signoff/vru_compact.toml` with the locked `signoff/vru_compact.limits.toml`. The picture is the
-routed ECO database of run ceco1, coloured as release 1.0's.
+utilization, placed ceiling, floorplan, the flow's hold margin and hold cells of each layout come from one parameter
+set, `flow/variants.toml`; the derivative's ECO steps beyond release 1.0's are set in `flow/compact.mk` (specification,
+section Repairs and ECO). Its configuration is `signoff/vru_compact.toml` with the locked
+`signoff/vru_compact.limits.toml`. The picture is the routed ECO database of run ceco3, coloured as release 1.0's.
 
-**Release 1.2 is not made, and the derivative is not signed off.** Its flow, ECO, sign-off and own checks ran step by
-step in the working folder on commit 1574497 (runs compact1, croute1, ceco1, csign1, cown1; `runs/compact1.rst`,
-`runs/compact_route1.rst`); `make signoff-compact` from a clean checkout has not run. Sign-off (SIGNOFF FAIL, 25 passed) misses
-hold by 0.5 ps and slew by 2.8 ps, each on one pin, and the clock slew on the tck tree (87.0 ps against 60), and has no
-recorded figures yet; `make targets` misses the clock skew and the placed ceiling. Each is listed in `signoff/pending`
-after one attempt, hold after two (runs ceco1 and ceco2).
+**The derivative's layout of run ceco3 is signed off (SIGNOFF PASS vru-compact, 28 passed, run csign2 on commit
+f797e56, figures in `runs/signoff.csv`), but release 1.2 is not made.** The layout was built step by step in the working
+folder (runs croute2 and ceco3, `runs/compact_route2.rst`), not by `make signoff-compact` from a clean checkout, and the
+own checks (run cown2) miss two targets of `make targets`: core_clk skew 25.3 ps at SS against 25, and the placed share
+70.4% against the 70% ceiling. Both stand in `signoff/pending` after two attempts each. The first layout (runs croute1
+to cown1, commit 1574497, `runs/compact_route1.rst`) is kept in the table's history below.
 
 | target | limit | release 1.1 | derivative | commit, run | state |
 |---|---|---|---|---|---|
-| die area | at most 29,500 um2 (derivative) | 35,932.6 um2 | 29,123.0 um2 (208.345 x 139.783 um) | 1574497, compact1 | met |
-| utilization at synthesis | at least 65% (derivative) | 52.6% | 65.2% (cells 5,858 and macros 12,608 um2, core 206.172 x 137.43 um) | 1574497, compact1; cown1 (`make targets`) | met |
-| placed share of the core | at most 70% (derivative), 65% (release 1.0) | 56.8% after the ECO | 68.0% after global placement; 70.7% after the ECO | 1574497, compact1; cown1 | missed after the ECO |
+| die area | at most 29,500 um2 (derivative) | 35,932.6 um2 | 29,123.0 um2 (208.345 x 139.783 um) | f797e56, csign2 | met |
+| utilization at synthesis | at least 65% (derivative) | 52.6% | 65.2% (cells 5,858 and macros 12,608 um2, core 206.172 x 137.43 um) | f797e56, cown2 (`make targets`) | met |
+| placed share of the core | at most 70% (derivative), 65% (release 1.0) | 56.8% after the ECO | 68.1% after placement, 70.21% after global route, 70.4% after the ECO (first layout: 70.7%) | fe6fe55, croute2; f797e56, cown2 | missed after the ECO (two attempts) |
 | pin regions against their pins | every edge long enough | as release 1.0 | south 21.67 um for 18.34 um needed; west, north and east with room | 1574497, compact1 | met |
-| global route | no overflow | 0 | 0, usage 30.9% (release 1.0's flow 21.9%) | 1574497, compact1 | met |
-| routing, DRC, LVS | clean | clean | 0 router markers; DRC and LVS pass | 1574497, croute1, ceco1, csign1 | met |
-| setup, all modes, SS to FF | no negative slack | +7.92 ps | +5.07 ps at SS | 1574497, csign1 | met |
-| hold, all modes | no negative slack | +2.683 ps | -0.495 ps at FF, one scan input (ceco2's 14 ps hold margin: +4.69 ps, but setup -13.81 ps, no sign-off run) | 1574497, csign1; 1574497+, ceco2 | missed |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over | one pin at 0.3228 ns against 0.32 at SS | 1574497, csign1 | missed |
-| clock slew | 60 ps | 57.9 ps | 87.0 ps at TT on 29 tck pins (`u_tap.dr_shift[19]`) | 1574497, csign1 | missed |
-| clock skew | 25 ps | core_clk 21.7, tck 14.8 ps (SS, release 1.0's tree) | core_clk 25.8 (SS) and 25.5 ps (FF); ctrl_clk 19.3 and 10.1 ps; tck 27.1 and 28.2 ps | 1574497, cown1 (`make targets`) | missed (core_clk, tck) |
-| scan chains | 16, within 2% | 16 of 424 to 432 | 16 of 425 to 426 (0.23%), one lockup latch | 1574497, cown1 | met |
-| scan shift and reset check on the netlist | pass | pass | pass, 16 chains; no unknown control output (netlist and RTL) | 1574497, cown1 | met |
-| visit bounds and eviction queue (white-box) | 1,024 cycles, no queue violation | 952, 751, 954, 948 | the same RTL: 952, 751, 954, 948; 0 queue violations | 1574497, cown1 | met |
-| SLVT share | at most 28% | 6.8% | 7.3% | 1574497, cown1 | met |
-| function checks on RTL and netlists, coverage, mutants, equivalence, crossings | pass | pass | pass (bench 17, gatesim 24, equiv, rtl, crossings) | 1574497, csign1 | met |
-| power, heavier workload | reported | 66.3 mW | 66.59 mW, minimum-fragment workload (BIST run not made) | 1574497, csign1 | reported |
-| static IR drop | at most 2.4% | 0.81% | 0.885% at the workload's power (early grid run 1.47% VDD, 1.07% VSS at 66.3 mW, run cir1) | 1574497, csign1 | met |
+| global route | no overflow | 0 | 0, usage 30.6% | fe6fe55, croute2 | met |
+| routing, DRC, LVS | clean | clean | 0 router markers; DRC and LVS pass | f797e56, ceco3, csign2 | met |
+| setup, all modes, SS to FF | no negative slack | +7.92 ps | +11.38 ps at SS | f797e56, csign2 | met |
+| hold, all modes | no negative slack | +2.683 ps | +4.30 ps at FF (first layout: -0.495 ps) | f797e56, csign2 | met |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | f797e56, csign2 | met |
+| clock slew | 60 ps | 57.9 ps | 51.3 ps at TT (first layout: 87.0 ps on tck) | f797e56, csign2 | met |
+| clock skew | 25 ps | core_clk 21.7, tck 14.8 ps (SS, release 1.0's tree) | core_clk 25.3 (SS) and 20.4 ps (FF); ctrl_clk 19.6 and 10.2 ps; tck 17.9 and 14.3 ps | f797e56, cown2 (`make targets`) | missed (core_clk at SS, two attempts) |
+| port skew | sign-off's limit | 13.9 ps (release 1.0, signoff9) | 14.9 ps | f797e56, csign2 | met |
+| scan chains | 16, within 2% | 16 of 424 to 432 | 16 of 425 to 426 (0.23%), one lockup latch | f797e56, cown2 | met |
+| scan shift and reset check on the netlist | pass | pass | pass, 16 chains; no unknown control output (netlist and RTL) | f797e56, cown2 | met |
+| visit bounds and eviction queue (white-box) | 1,024 cycles, no queue violation | 952, 751, 954, 948 | the same RTL: 952, 751, 954, 948; 0 queue violations | f797e56, cown2 | met |
+| SLVT share | at most 28% | 6.8% | 7.7% | f797e56, cown2 | met |
+| function checks on RTL and netlists, coverage, mutants, equivalence, crossings | pass | pass | pass (bench 17, gatesim 24, equiv, rtl, crossings) | f797e56, csign2 | met |
+| power, heavier workload | reported | 66.3 mW | 66.44 mW, minimum-fragment workload (BIST run not made) | f797e56, csign2 | reported |
+| static IR drop | at most 2.4% | 0.81% | 0.919% at the workload's power (early grid run 1.47% VDD, 1.07% VSS at 66.3 mW, run cir1) | f797e56, csign2 | met |
 | hand-off views | every view, every check | pass | not built (`make handoff-compact`) | - | not run |
-| CI with the derivative's flow | passes, near 20 minutes | - | pass in 20.4 minutes on a clean clone beside the ECO run, lock compared | 478166c, ci22 | met |
+| `make signoff-compact` from a clean checkout | SIGNOFF PASS and every own check | - | not run | - | not run |
+| CI with the derivative's flow | passes, near 20 minutes | - | pass in 15.5 minutes on a clean clone, lock compared | f08dd86, ci23 | met |
 
 A release is named by its commit; the repository carries no tags. To rebuild one, check out its commit and run `make
 signoff` (releases 1.0 and 1.1, both configurations) or, from release 1.2 on, `make signoff-compact`.
@@ -188,12 +191,10 @@ Open:
 - release 1.1 (section above): the timing-model figures beyond 2 ps, each listed in the integration notes (row
   `handoff-walker-slot` in `signoff/pending`), and the visit bound when the whole table goes stale at one epoch tick,
   1,025 and 1,026 cycles against 1,024 (row `walker-slot-storm`, design review E8, three attempts);
-- release 1.2, the compact derivative (section below): not signed off yet. Sign-off run csign1 misses hold by 0.5 ps
-  at FF on one scan input, slew by 2.8 ps on one pin and the tck tree's clock slew (87.0 ps against 60), and `make
-  targets` misses the clock skew (core_clk 25.8 ps, tck 28.2 ps against 25) and the placed ceiling (70.7% against
-  70%); each stands in `signoff/pending`, hold after two attempts (ceco1, and ceco2 with a 14 ps hold margin, which
-  kept hold at +4.69 ps but left setup at -13.81 ps), the others after one. `make signoff-compact` from a clean checkout, the BIST
-  power run, the hand-off views and `signoff run --release` on the derivative have not been run;
+- release 1.2, the compact derivative (section above): its layout of run ceco3 gives SIGNOFF PASS (run csign2), but
+  `make targets` misses core_clk skew (25.3 ps at SS against 25) and the placed ceiling (70.4% against 70%), each in
+  `signoff/pending` after two attempts; `make signoff-compact` from a clean checkout, the BIST power run, the hand-off
+  views and a release run on a clean build have not been made, so release 1.2 is not made;
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
