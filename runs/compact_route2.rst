@@ -159,3 +159,12 @@ and misses two:
 The trim left core_clk at 23.1 ps by its own measure before the hold step's full route moved the leaves again. Both
 misses stay in ``signoff/pending`` with their attempts.
 
+Trial ctrim1: the trim again on the final route
+-----------------------------------------------
+
+The ECO's trim step, run again on ceco3's final route with its own extraction (in a copy of the variant, with a step
+that was tried and not committed), measured core_clk at 22.7 ps (SS) and 21.2 ps (FF), ctrl_clk 19.0 ps and tck
+17.7 ps, and made no swap that kept its margins. Its measure is the spread of the midpoints of each register's early
+and late latency with the SDC's derates; ``make targets`` takes the late arrivals without derates and reads 25.3 ps on
+the same route. A trim on the measure of ``make targets`` is the next attempt at the core_clk skew.
+

@@ -136,7 +136,7 @@ f797e56, figures in `runs/signoff.csv`), but release 1.2 is not made.** The layo
 folder (runs croute2 and ceco3, `runs/compact_route2.rst`), not by `make signoff-compact` from a clean checkout, and the
 own checks (run cown2) miss two targets of `make targets`: core_clk skew 25.3 ps at SS against 25, and the placed share
 70.4% against the 70% ceiling. Both stand in `signoff/pending` after two attempts each. The first layout (runs croute1
-to cown1, commit 1574497, `runs/compact_route1.rst`) is kept in the table's history below.
+to cown1, commit 1574497, `runs/compact_route1.rst`) is superseded; some of its figures stand in parentheses below.
 
 | target | limit | release 1.1 | derivative | commit, run | state |
 |---|---|---|---|---|---|
@@ -185,7 +185,9 @@ with per-macro pass and fail through the TAP, `+test=bist_all` in sign-off's `ga
 `make signoff` of f92016d (run clean5) and its release run (wsrelease6). Since then: the white-box bench checks the walker's eviction
 queue against a reference in every load, and fails on a room rule that over-commits it (`tb/evict_queue_check.sv`, runs
 queue1 and queuefault1, `runs/queue_check1.rst`); `runs/signoff.csv` holds the walker slot's figures of the release's
-build (run wsrecord7).
+build (run wsrecord7). The compact derivative's layout of run ceco3 gives SIGNOFF PASS (run csign2, figures in
+`runs/signoff.csv`), with its tck clock slew, hold and slew misses of the first layout closed in the ECO (specification,
+section Repairs and ECO).
 
 Open:
 - release 1.1 (section above): the timing-model figures beyond 2 ps, each listed in the integration notes (row
