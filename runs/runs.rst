@@ -41,6 +41,7 @@ crebuild1 c3e157a   global route          -11.5      -11.5       +12.0 ps, BUFx2
 croute2   fe6fe55   GDS                   +28.0      0           +10.0 ps, HB4xp67      0          0     70.21% placed (GRT)   compact_route2.rst
 cgk1      fe6fe55+  global route (trial)  +2.8       0           +10.0 ps               0          -     70.09% placed         compact_route2.rst
 ceco3     f797e56   GDS (ECO variant)     +11.4      0           +4.3 ps (FF)           -          0     70.4% placed          compact_route2.rst
+ctrim1    f797e56+  trim (trial)          +11.4      0           +3.1 ps (FF)           -          -     -                     compact_route2.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
@@ -257,6 +258,11 @@ ci23        f08dd86   make ci on a clean clone beside the ECO run,    this table
 csign2      f797e56   signoff run --record on ceco3, 8 threads:       compact_route2.rst
                       SIGNOFF PASS vru-compact, 28 passed; setup
                       +11.38, hold +4.30 ps, clock slew 51.3 ps
+ci24        f797e56   make ci on a clean clone beside sign-off runs,  this table
+                      lock compared: pass, 12 minutes
+cbist1      f797e56   signoff run --only power,ir with BIST on all    this table
+                      ten macros, on ceco3: 61.50 mW, drop 0.872%,
+                      both pass (SIGNOFF PARTIAL, 2 passed)
 cown2       f797e56   make compact-own-checks on ceco3: scan shift,   compact_route2.rst
                       reset checks, white-box loads and queue check
                       pass; core_clk skew 25.3 ps (SS), placed 70.4%

@@ -157,11 +157,11 @@ to cown1, commit 1574497, `runs/compact_route1.rst`) is superseded; some of its 
 | visit bounds and eviction queue (white-box) | 1,024 cycles, no queue violation | 952, 751, 954, 948 | the same RTL: 952, 751, 954, 948; 0 queue violations | f797e56, cown2 | met |
 | SLVT share | at most 28% | 6.8% | 7.7% | f797e56, cown2 | met |
 | function checks on RTL and netlists, coverage, mutants, equivalence, crossings | pass | pass | pass (bench 17, gatesim 24, equiv, rtl, crossings) | f797e56, csign2 | met |
-| power, heavier workload | reported | 66.3 mW | 66.44 mW, minimum-fragment workload (BIST run not made) | f797e56, csign2 | reported |
+| power, heavier workload | reported | 66.3 mW | 66.44 mW, minimum-fragment workload; 61.50 mW with BIST on all ten macros (drop 0.872%) | f797e56, csign2; cbist1 | reported |
 | static IR drop | at most 2.4% | 0.81% | 0.919% at the workload's power (early grid run 1.47% VDD, 1.07% VSS at 66.3 mW, run cir1) | f797e56, csign2 | met |
 | hand-off views | every view, every check | pass | not built (`make handoff-compact`) | - | not run |
 | `make signoff-compact` from a clean checkout | SIGNOFF PASS and every own check | - | not run | - | not run |
-| CI with the derivative's flow | passes, near 20 minutes | - | pass in 15.5 minutes on a clean clone, lock compared | f08dd86, ci23 | met |
+| CI with the derivative's flow | passes, near 20 minutes | - | pass in 12 to 15.5 minutes on clean clones, lock compared | f08dd86, ci23; f797e56, ci24 | met |
 
 A release is named by its commit; the repository carries no tags. To rebuild one, check out its commit and run `make
 signoff` (releases 1.0 and 1.1, both configurations) or, from release 1.2 on, `make signoff-compact`.
@@ -195,8 +195,8 @@ Open:
   1,025 and 1,026 cycles against 1,024 (row `walker-slot-storm`, design review E8, three attempts);
 - release 1.2, the compact derivative (section above): its layout of run ceco3 gives SIGNOFF PASS (run csign2), but
   `make targets` misses core_clk skew (25.3 ps at SS against 25) and the placed ceiling (70.4% against 70%), each in
-  `signoff/pending` after two attempts; `make signoff-compact` from a clean checkout, the BIST power run, the hand-off
-  views and a release run on a clean build have not been made, so release 1.2 is not made;
+  `signoff/pending` after two attempts; `make signoff-compact` from a clean checkout and the hand-off views have not
+  been made, so release 1.2 is not made;
 - design review row I5 on release 1.0 (fixed in release 1.1 but for the case above): under full load with most contexts able to age (a flood of datagrams that never send a first
   fragment), the walk is again limited to one edge in four and exceeds the 1,024-cycle bound. The white-box flood run
   (`make visit-flood`, run flood2) fails with a largest gap of 1,158 cycles in way 0 and 1,096 in way 1, and the cycle
