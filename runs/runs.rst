@@ -258,6 +258,9 @@ ci23        f08dd86   make ci on a clean clone beside the ECO run,    this table
 csign2      f797e56   signoff run --record on ceco3, 8 threads:       compact_route2.rst
                       SIGNOFF PASS vru-compact, 28 passed; setup
                       +11.38, hold +4.30 ps, clock slew 51.3 ps
+crelease1   f797e56   signoff run --release on ceco3, 6 threads:      crelease1_summary.txt
+                      SIGNOFF PASS vru-compact, 29 passed, record
+                      check within 2% of csign2's figures
 ci24        f797e56   make ci on a clean clone beside sign-off runs,  this table
                       lock compared: pass, 12 minutes
 cbist1      f797e56   signoff run --only power,ir with BIST on all    this table

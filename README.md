@@ -135,7 +135,8 @@ section Repairs and ECO). Its configuration is `signoff/vru_compact.toml` with t
 f797e56, figures in `runs/signoff.csv`), but release 1.2 is not made.** The layout was built step by step in the working
 folder (runs croute2 and ceco3, `runs/compact_route2.rst`), not by `make signoff-compact` from a clean checkout, and the
 own checks (run cown2) miss two targets of `make targets`: core_clk skew 25.3 ps at SS against 25, and the placed share
-70.4% against the 70% ceiling. Both stand in `signoff/pending` after two attempts each. The first layout (runs croute1
+70.4% against the 70% ceiling. Both stand in `signoff/pending` after two attempts each. `signoff run --release` on
+the same build also passes (run crelease1, 29 passed with the record check), but that build is the working folder's. The first layout (runs croute1
 to cown1, commit 1574497, `runs/compact_route1.rst`) is superseded; some of its figures stand in parentheses below.
 
 | target | limit | release 1.1 | derivative | commit, run | state |
@@ -159,6 +160,7 @@ to cown1, commit 1574497, `runs/compact_route1.rst`) is superseded; some of its 
 | function checks on RTL and netlists, coverage, mutants, equivalence, crossings | pass | pass | pass (bench 17, gatesim 24, equiv, rtl, crossings) | f797e56, csign2 | met |
 | power, heavier workload | reported | 66.3 mW | 66.44 mW, minimum-fragment workload; 61.50 mW with BIST on all ten macros (drop 0.872%) | f797e56, csign2; cbist1 | reported |
 | static IR drop | at most 2.4% | 0.81% | 0.919% at the workload's power (early grid run 1.47% VDD, 1.07% VSS at 66.3 mW, run cir1) | f797e56, csign2 | met |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record within 2% of csign2's figures, lock compared), on the working folder's build, not a clean one (`runs/crelease1_summary.txt`) | f797e56, crelease1 | met on this build |
 | hand-off views | every view, every check | pass | not built (`make handoff-compact`) | - | not run |
 | `make signoff-compact` from a clean checkout | SIGNOFF PASS and every own check | - | not run | - | not run |
 | CI with the derivative's flow | passes, near 20 minutes | - | pass in 12 to 15.5 minutes on clean clones, lock compared | f08dd86, ci23; f797e56, ci24 | met |
