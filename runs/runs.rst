@@ -263,6 +263,8 @@ crelease1   f797e56   signoff run --release on ceco3, 6 threads:      crelease1_
                       check within 2% of csign2's figures
 ci24        f797e56   make ci on a clean clone beside sign-off runs,  this table
                       lock compared: pass, 12 minutes
+ci25        c411dc2   make ci on a clean clone, lock compared: pass,  this table
+                      10 minutes
 cbist1      f797e56   signoff run --only power,ir with BIST on all    this table
                       ten macros, on ceco3: 61.50 mW, drop 0.872%,
                       both pass (SIGNOFF PARTIAL, 2 passed)

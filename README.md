@@ -160,10 +160,10 @@ to cown1, commit 1574497, `runs/compact_route1.rst`) is superseded; some of its 
 | function checks on RTL and netlists, coverage, mutants, equivalence, crossings | pass | pass | pass (bench 17, gatesim 24, equiv, rtl, crossings) | f797e56, csign2 | met |
 | power, heavier workload | reported | 66.3 mW | 66.44 mW, minimum-fragment workload; 61.50 mW with BIST on all ten macros (drop 0.872%) | f797e56, csign2; cbist1 | reported |
 | static IR drop | at most 2.4% | 0.81% | 0.919% at the workload's power (early grid run 1.47% VDD, 1.07% VSS at 66.3 mW, run cir1) | f797e56, csign2 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record within 2% of csign2's figures, lock compared), on the working folder's build, not a clean one (`runs/crelease1_summary.txt`) | f797e56, crelease1 | met on this build |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (wsrelease6) | SIGNOFF PASS, 29 passed (record within 2% of csign2's figures, lock compared), on the working folder's build, not a clean one (`runs/crelease1_summary.txt`) | f797e56, crelease1 | met on this build |
 | hand-off views | every view, every check | pass | not built (`make handoff-compact`) | - | not run |
 | `make signoff-compact` from a clean checkout | SIGNOFF PASS and every own check | - | not run | - | not run |
-| CI with the derivative's flow | passes, near 20 minutes | - | pass in 12 to 15.5 minutes on clean clones, lock compared | f08dd86, ci23; f797e56, ci24 | met |
+| CI with the derivative's flow | passes, near 20 minutes | - | pass in 10 to 15.5 minutes on clean clones, lock compared | f08dd86, ci23; f797e56, ci24; c411dc2, ci25 | met |
 
 A release is named by its commit; the repository carries no tags. To rebuild one, check out its commit and run `make
 signoff` (releases 1.0 and 1.1, both configurations) or, from release 1.2 on, `make signoff-compact`.
