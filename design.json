@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,flood,hammer,flood_hammer,pause_stream,stale_tick,stale_hammer",
       "+test=bist_all",
       "+test=bist_stuck +stuck_macro=u_state_1",
       "+test=resets",

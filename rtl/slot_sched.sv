@@ -2,11 +2,12 @@
 // slot and registered as the next slot's read address. After a core reset it first grants the
 // 256 sweep slots that free every context, then each slot goes to a verdict, an eviction or a
 // fragment in that order, and only when every resource that the slot's write-back may use is
-// reserved for it.
+// reserved for it. While hold is high (a BIST run, or a slot withheld for the age walker) nothing
+// is granted.
 module slot_sched (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       bist_block,
+  input  logic       hold,
   input  logic       frag_valid,
   input  logic       frag_first,
   input  logic [7:0][3:0] frag_set_parts,
@@ -83,7 +84,7 @@ module slot_sched (
   assign secret_load = !loaded;
 
   // Grant
-  assign grant_cycle = phase && loaded && !bist_block;
+  assign grant_cycle = phase && loaded && !hold;
   assign sweep_grant = grant_cycle && sweeping;
   assign frag_can = frag_valid && egress_ok && free_ok && hold_ok0 && hold_ok1 && job_ok
                     && (!frag_first || policy_ok);

@@ -293,6 +293,7 @@ module vru #(
   logic [7:0]      evict_set;
   logic            evict_pop;
   logic            walker_empty;
+  logic            walk_slot_req;
   logic [1:0][63:0] state_rdata;
   logic [1:0]        state_we;
   logic [1:0][7:0]   state_addr;
@@ -317,10 +318,13 @@ module vru #(
     .evict_way   (evict_way),
     .evict_set   (evict_set),
     .evict_pop   (evict_pop),
+    .walk_slot_req (walk_slot_req),
     .empty       (walker_empty)
   );
 
   // Scheduler
+  // A slot withheld for the walker grants nothing, like a BIST run
+  logic       sched_hold;
   logic       policy_ok;
   logic       egress_ok;
   logic       free_ok;
@@ -339,10 +343,12 @@ module vru #(
   logic       a_permit;
   logic [7:0] a_action;
 
+  assign sched_hold = bist_started || walk_slot_req;
+
   slot_sched u_sched (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
-    .bist_block     (bist_started),
+    .hold           (sched_hold),
     .frag_valid     (head_valid),
     .frag_first     (head_first),
     .frag_set_parts (head_set_parts),

@@ -141,3 +141,44 @@ sources.VSS = [["M9", 14.080, 63.300], ["M9", 14.080, 64.900], ["M9", 14.080, 66
 module = "ctx_pipe"
 text = ["keep_state[w][18:10] = new_list ? fresh_hold_this : way_head[w];"]
 reason = "a pending context holds at least one fragment, so new_list is never true in the pending branch"
+
+# bench of the attack loads
+# The run test=latency,... goes on to the six attack loads, each from its own resets. The
+# specification states their rate (cycles per fragment accepted back to back) and the longest wait
+# of a fragment whose verdict is known, so these goals only record them. The visit bound and the
+# withheld slots are seen only inside the block, in make visit-bound.
+[[goal]]
+figure = "bench_flood_frag_cycles"
+
+[[goal]]
+figure = "bench_flood_wait_cycles"
+
+[[goal]]
+figure = "bench_hammer_frag_cycles"
+
+[[goal]]
+figure = "bench_hammer_wait_cycles"
+
+[[goal]]
+figure = "bench_flood_hammer_frag_cycles"
+
+[[goal]]
+figure = "bench_flood_hammer_wait_cycles"
+
+[[goal]]
+figure = "bench_pause_stream_frag_cycles"
+
+[[goal]]
+figure = "bench_pause_stream_wait_cycles"
+
+[[goal]]
+figure = "bench_stale_tick_frag_cycles"
+
+[[goal]]
+figure = "bench_stale_tick_wait_cycles"
+
+[[goal]]
+figure = "bench_stale_hammer_frag_cycles"
+
+[[goal]]
+figure = "bench_stale_hammer_wait_cycles"

@@ -1,7 +1,12 @@
 #!/bin/bash
 # Builds the testbench on the RTL and runs every entry of design.json; with --faults, the fault checks.
 set -u
-cd "$(dirname "$0")/.."
+bench=$(cd "$(dirname "$0")" && pwd)
+
+# A patched copy of tb/ (eco/) runs from the project's root, with the design file of its ECO in
+# BENCH_DESIGN, because the step files stay in tests/cases.
+design=${BENCH_DESIGN:-design.json}
+[ -n "${BENCH_DESIGN:-}" ] || cd "$bench/.."
 
 mode=${1:-runs}
 case "$mode" in
@@ -11,9 +16,9 @@ case "$mode" in
 esac
 mkdir -p "$out"
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 verilator --binary --timing -Wno-fatal -j 4 --top-module vru_tb -Mdir "$out/obj" $defines $rtl \
-  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" tb/models/*.v tb/vru_tb.sv \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$bench"/models/*.v "$bench/vru_tb.sv" \
   -o vru_tb > "$out/build.log" 2>&1 || { grep %Error "$out/build.log"; exit 1; }
 
 result() {
@@ -25,9 +30,11 @@ if [ "$mode" = "--whitebox" ]; then
   status=0
   tests=${2:-workload random latency resets bist_all}
   for test in $tests; do
+    start=$(date +%s.%N)
     timeout 60 "$out/obj/vru_tb" +test=$test +period_ns=0.833 > "$out/$test.log" 2>&1
+    took=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(result "$out/$test.log")
-    printf "%-16s %s %s\n" "$test" "$last" "$(grep -h '^walker' "$out/$test.log" | tr '\n' ' ')"
+    printf "%-16s %5.2f s  %s %s\n" "$test" "$took" "$last" "$(grep -h '^walker\|^FIGURE' "$out/$test.log" | tr '\n' ' ')"
     [ "$last" = "BENCH PASS" ] || status=1
   done
   exit $status
@@ -43,7 +50,7 @@ if [ "$mode" != "--faults" ]; then
     last=$(result "$out/$name.log")
     printf "%-40s %6.2f s  %s %s\n" "$name" "$took" "$last" "$(grep -h '^FIGURE' "$out/$name.log" | tr '\n' ' ')"
     [ "$last" = "BENCH PASS" ] || status=1
-  done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+  done < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
   exit $status
 fi
 
