@@ -47,11 +47,11 @@ module coverage_merge (
   assign total_next = last ? frag_end : total;
 
   // Completion halves
-  // The unsaturated sum is compared, which gives the same answer as the saturated count.
+  // The byte count compared with the total is the saturated count's, received_next times 8.
   assign covered_known = &(bitmap_next | ~below_total);
   assign covered_last = &(bitmap_next | ~below_end);
   assign covered = last ? covered_last : covered_known;
-  assign bytes = {sum, 3'b000};
+  assign bytes = {1'b0, received_next, 3'b000};
   assign counted = (total_next != 15'd0) && (bytes >= {1'b0, total_next});
 
 endmodule

@@ -1,7 +1,7 @@
 // IEEE 1149.1 TAP with a 4-bit instruction register, IDCODE, BYPASS and the memory BIST
 // control and status registers. All data registers share one 32-bit shift register, and tdi
 // enters at the top bit of the selected register. Done and running come from the core clock
-// through synchronizers, and the fail bits are taken only while the synchronized done is high,
+// through synchronizers, and the fail bits are taken once, at the rise of the synchronized done,
 // because the core holds them stable from before done rises.
 module jtag_tap (
   input  logic       tck,
@@ -118,17 +118,17 @@ module jtag_tap (
     .q     (running_sync)
   );
 
-  // The fail bits are loaded only while the synchronized done is high, so they are stable when
-  // taken. done_held trails done_sync by one TCK, so the status never shows done before the
-  // fail bits have been loaded. The core clears fail together with done, so the hold register
-  // is back at 0 by the time done_held falls.
+  // The fail bits are loaded once, at the TCK edge after the synchronized done rises, when the
+  // core has held them stable since before done rose, and on the same edge as done_held rises.
+  // The core clears fail together with done, so while done_held stays high after that the status
+  // shows the done and fail bits of the run that ended, and never fail bits taken as they change.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_held <= 1'b0;
       fail_held <= '0;
     end else begin
       done_held <= done_sync;
-      if (done_sync) begin
+      if (done_sync && !done_held) begin
         fail_held <= mbist_fail;
       end
     end

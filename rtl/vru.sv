@@ -220,7 +220,13 @@ module vru #(
   logic [7:0][3:0] head_set_parts;
   logic         secret_load;
 
+  // A BIST request closes the fragment port at once. The verdict port and the age walk stay open
+  // while the fragment port's register holds a fragment or may still take one, because only a
+  // verdict or an eviction can give that fragment the hold entries that it may be waiting for.
+  logic         drain_open;
+
   assign inputs_open = sched_open && !close_inputs;
+  assign drain_open = sched_open && (!close_inputs || head_valid || frag_ready);
 
   frag_ingress u_ingress (
     .clk                (core_clk),
@@ -268,7 +274,7 @@ module vru #(
   verdict_merge u_verdict (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
-    .open         (inputs_open),
+    .open         (drain_open),
     .discard_all  (bist_started),
     .acl_vd_valid (acl_vd_valid),
     .acl_vd_ready (acl_vd_ready),
@@ -302,7 +308,7 @@ module vru #(
   age_walker u_walker (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
-    .enable      (inputs_open),
+    .enable      (drain_open),
     .epoch_shift (epoch_shift),
     .age_limit   (age_limit),
     .epoch       (epoch),
@@ -634,11 +640,15 @@ module vru #(
   );
 
   // Quiet for memory BIST
+  // Quiet is computed only once the request has closed both ports: close_inputs is high and both
+  // ready flops are low, so no transfer can be taken after the run starts. Once a run has started,
+  // the verdict port stays ready and discards every verdict, so its ready is not looked at.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       quiet <= 1'b0;
     end else begin
-      quiet <= sched_open && !head_valid && verdict_empty && walker_empty && !a_valid && !pipe_busy
+      quiet <= close_inputs && !frag_ready && (!acl_vd_ready || bist_started)
+               && sched_open && !head_valid && verdict_empty && walker_empty && !a_valid && !pipe_busy
                && hold_idle && policy_empty && egress_empty;
     end
   end

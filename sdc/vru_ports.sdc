@@ -9,10 +9,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The fakeram macros have one typical view, used at both corners, so they carry 10%.
+# The fakeram macros have one typical view, used at both corners, so they carry 10%: on their
+# clock-to-output (-cell_delay) and on their setup and hold checks (-cell_check), 50 ps each in the
+# Liberty and 55 ps with the derate. A check's margin takes the late factor in a setup check and
+# the early factor in a hold check, so both factors of -cell_check are 1.10.
 set fakerams [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.90 $fakerams
 set_timing_derate -cell_delay -late 1.10 $fakerams
+set_timing_derate -cell_check -early 1.10 $fakerams
+set_timing_derate -cell_check -late 1.10 $fakerams
 
 # drivers and loads
 # Inputs see a BUFx4 of the flops' flavour (LVT), outputs 4 fF.

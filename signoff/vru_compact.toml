@@ -119,7 +119,7 @@ reason = "the mask is written before the start request and is taken only when th
 scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_tap.fail_held"]
-reason = "the fail flags stop changing before done rises and are captured only when the synchronized done is set"
+reason = "the fail flags stop changing before done rises and are captured once, at the rise of the synchronized done"
 
 # power
 # The specification's estimate is a macro's whole power. The fakeram Liberty gives every macro
