@@ -119,9 +119,9 @@ module jtag_tap (
   );
 
   // The fail bits are loaded once, at the TCK edge after the synchronized done rises, when the
-  // core has held them stable since before done rose, and on the same edge as done_held rises.
-  // The core clears fail together with done, so while done_held stays high after that the status
-  // shows the done and fail bits of the run that ended, and never fail bits taken as they change.
+  // core has held them stable since before done rose, and cleared on the edge where done_held
+  // falls. The core clears fail together with done, so the status shows either the done and fail
+  // bits of the run that ended or not done with no fail bit, never fail bits taken as they change.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_held <= 1'b0;
@@ -130,6 +130,8 @@ module jtag_tap (
       done_held <= done_sync;
       if (done_sync && !done_held) begin
         fail_held <= mbist_fail;
+      end else if (!done_sync) begin
+        fail_held <= '0;
       end
     end
   end
