@@ -22,31 +22,24 @@ early:
 # the test command of CI: function checks with coverage and mutants; the flow of release 1.0 and of the
 # compact derivative through global placement, side by side, with their checks and early sign-off runs
 # (two serial makes, since ORFS's steps can't share a job server);
-# the floorplan script's stop on a short pin edge; and the bench of the walker slot's patched copy
+# and the floorplan script's stop on a short pin edge
 ci:
 	$(MAKE) mutants
 	@status=0; $(MAKE) flow-ci & first=$$!; $(MAKE) compact-flow-ci || status=1; wait $$first || status=1; exit $$status
 	@status=0; $(MAKE) early & first=$$!; $(MAKE) compact-early || status=1; wait $$first || status=1; exit $$status
 	$(MAKE) compact-floorplan-fault
-	$(MAKE) walker-slot-bench
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # the complete sign-off, outside CI: the flow to GDS, the ECO on the routed block, every check of
 # signoff in every mode with the minimum-fragment workload's power, power and drop again with BIST
-# on all ten macros, and the project's own checks; then the same for the walker slot ECO of
-# release 1.1 on that database. Every step runs; the target fails if any of them failed.
-signoff: finish eco-db walker-slot-synth walker-slot-reference walker-slot-db
+# on all ten macros, and the project's own checks. Every step runs; the target fails if any of
+# them failed.
+signoff: finish eco-db
 	@status=0; \
 	$(MAKE) eco-check || status=1; \
 	signoff run signoff/vru.toml --out build/signoff/vru -j $(THREADS) || status=1; \
 	signoff run signoff/vru.toml --only power,ir -D workload=test=bist_all --out build/signoff/bist_power -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) walker-slot-check || status=1; \
-	$(MAKE) walker-slot-wiring || status=1; \
-	signoff run signoff/vru_walker_slot.toml --out build/signoff/vru_walker_slot -j $(THREADS) || status=1; \
-	signoff run signoff/vru_walker_slot.toml --only power,ir -D workload=test=bist_all \
-	  --out build/signoff/walker_slot_bist_power -j $(THREADS) || status=1; \
-	$(MAKE) walker-slot-own-checks || status=1; \
 	exit $$status
 
 # the hand-off checks on broken copies of the views in build/handoff, each of which must fail
@@ -63,9 +56,6 @@ include flow/flow.mk
 # the flow's own)
 SIGNOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vru/eco
 include flow/handoff.mk
-include flow/walker_slot.mk
-include flow/handoff_walker_slot.mk
-include flow/walker_slot_flow.mk
 include flow/compact.mk
 
 # own netlist simulations: scan shift through every chain, and no unknown control output after reset
@@ -74,7 +64,7 @@ SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
 # and the simulation shifts through the netlist in this order
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: scan-sim xcheck visit-bound visit-flood ir-report targets own-checks walker-slot-own-checks
+.PHONY: scan-sim xcheck visit-bound visit-storm queue-fault ir-report targets own-checks
 
 scan-sim:
 	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_CHAINS)
@@ -88,14 +78,41 @@ ir-report:
 	python3 scripts/ir_summary.py build/signoff/vru 0.7
 	python3 scripts/ir_summary.py build/signoff/bist_power 0.7
 
-# the age walker's visit bound, a white-box bench build on the RTL
-visit-bound:
-	tb/run_bench.sh --whitebox
+# The white-box bench: the age walker's visit bound and withheld slots in the workload and under
+# every attack load, and its eviction queue against a reference in each
+VISIT_RUNS = workload random latency resets bist_all flood hammer flood_hammer pause_stream stale_hammer
 
-# the same bound under a flood of contexts that can age, and under fragments of one datagram back
-# to back (design review I5); both fail, and are listed as open rather than counted among the own checks
-visit-flood:
-	tb/run_bench.sh --whitebox "flood hammer"
+visit-bound:
+	tb/run_bench.sh --whitebox "$(VISIT_RUNS)"
+
+# A table that goes stale at one epoch tick needs an eviction slot for each context, so the walk
+# clears it no faster than 2 cycles a context, and the bound is missed by a few cycles. The run is
+# listed as open and kept out of the own checks; the sign-off bench checks the same load at the ports.
+visit-storm:
+	tb/run_bench.sh --whitebox stale_tick
+
+# The eviction-queue check on a bad input: a scratch copy of the sources with the room fault of
+# tb/faults. Its stale_tick run must fail on the queue check and on no other check.
+QUEUE_FAULT = build/queue_fault
+
+queue-fault:
+	rm -rf $(QUEUE_FAULT)
+	mkdir -p $(QUEUE_FAULT)
+	cp -r rtl tb $(QUEUE_FAULT)/
+	patch -s -p1 -d $(QUEUE_FAULT) --no-backup-if-mismatch < tb/faults/room_overcommit.patch
+	sed 's#"rtl/#"$(QUEUE_FAULT)/rtl/#; s#"tb/#"$(QUEUE_FAULT)/tb/#' design.json > $(QUEUE_FAULT)/design.json
+	@log=$(QUEUE_FAULT)/bench/whitebox/stale_tick.log; \
+	if BENCH_DESIGN=$(QUEUE_FAULT)/design.json BENCH_BUILD=$(QUEUE_FAULT)/bench \
+	  $(QUEUE_FAULT)/tb/run_bench.sh --whitebox stale_tick; then \
+	  echo "queue-fault: stale_tick passed, the fault was missed"; exit 1; \
+	fi; \
+	[ -f $$log ] || { echo "queue-fault: no run"; exit 1; }; \
+	if grep 'BENCH ERROR' $$log | grep -qv ': walker queue: '; then \
+	  echo "queue-fault: stale_tick also failed on another check"; exit 1; \
+	fi; \
+	grep -m1 'BENCH ERROR.*: walker queue: ' $$log || { \
+	  echo "queue-fault: no error from the queue check"; exit 1; }; \
+	echo "queue-fault: caught by the queue check"
 
 # the specification's targets that signoff does not measure, on one database
 TARGETS_ODB ?= $(SIGNOFF_RESULTS)/6_final.odb
@@ -123,18 +140,6 @@ own-checks:
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) visit-bound || status=1; \
 	$(MAKE) targets || status=1; \
-	exit $$status
-
-# the own checks of the walker slot ECO: scan shift, reset check on its netlist and on the patched
-# RTL, the visit bound and withheld slots under every load, and the targets on its database
-WALKER_SLOT_DB = $(FLOW_BUILD)/results/asap7/vru/walker_slot
-walker-slot-own-checks: walker-slot-src
-	@status=0; \
-	$(MAKE) scan-sim SIM_NETLIST=$(WALKER_SLOT_DB)/6_final.v SCAN_CHAINS=$(WALKER_SLOT_DB)/scan_chains.txt || status=1; \
-	scripts/xcheck.sh $(WALKER_SLOT_DB)/6_final.v || status=1; \
-	DESIGN_JSON=eco/walker_slot/design.json scripts/xcheck.sh rtl || status=1; \
-	$(MAKE) walker-slot-visit || status=1; \
-	$(MAKE) targets TARGETS_ODB=$(WALKER_SLOT_DB)/6_final.odb TARGETS_OUT=build/targets_walker_slot || status=1; \
 	exit $$status
 
 clean:

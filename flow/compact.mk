@@ -1,4 +1,4 @@
-# Release 1.2, the compact derivative: the walker slot's patched copy through a fresh synthesis and
+# Release 1.2, the compact derivative: the RTL through a fresh synthesis and
 # the flow on the compact outline (variant compact), then the ECO stage (variant compact_eco)
 
 COMPACT_VARIANT  = compact
@@ -6,11 +6,10 @@ COMPACT_RESULTS  = $(FLOW_BUILD)/results/asap7/vru/$(COMPACT_VARIANT)
 COMPACT_ECO      = compact_eco
 COMPACT_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/vru/$(COMPACT_ECO)
 
-COMPACT_ORFS = $(ORFS) FLOW_VARIANT=$(COMPACT_VARIANT) VRU_LAYOUT=compact \
-	VRU_RTL_FILES="$(abspath $(WALKER_SLOT_FILES))"
+COMPACT_ORFS = $(ORFS) FLOW_VARIANT=$(COMPACT_VARIANT) VRU_LAYOUT=compact
 
 # ECO and own checks see the compact layout through these
-compact_settings = VRU_LAYOUT=compact FLOW_RESULTS=$(COMPACT_RESULTS) VRU_RTL_FILES="$(abspath $(WALKER_SLOT_FILES))"
+compact_settings = VRU_LAYOUT=compact FLOW_RESULTS=$(COMPACT_RESULTS)
 
 # The derivative's ECO steps beyond release 1.0's (flow/eco.mk): tck register nets split above
 # 50 ps of clock slew at SS (TT's limit is 60 ps, and SS is slower), tck leaves trimmed, logic
@@ -23,7 +22,7 @@ compact_eco_settings = ECO_TCK_SLEW=50 ECO_SLEW_DRIVERS=1 ECO_TRIM_TCK=1 \
 	compact-flow-ci compact-checks compact-early compact-ir-early compact-eco-db compact-eco-check \
 	compact-floorplan-fault compact-own-checks signoff-compact compact-trial-timing
 
-compact-synth: walker-slot-src
+compact-synth:
 	$(COMPACT_ORFS) synth
 
 compact-floorplan: compact-synth
@@ -93,18 +92,18 @@ compact-early:
 	signoff run signoff/vru_compact.toml --early $(COMPACT_RESULTS)/3_3_place_gp.odb --out build/signoff/compact_early -j $(THREADS)
 
 # the own checks of the derivative: scan shift and the reset check on its netlist, the reset check on
-# the patched RTL, the white-box visit bounds and the eviction queue under every load, and the targets
-compact-own-checks: walker-slot-src
+# the RTL, the white-box visit bounds and the eviction queue under every load, and the targets
+compact-own-checks:
 	@status=0; \
 	$(MAKE) scan-sim SIM_NETLIST=$(COMPACT_ECO_RESULTS)/6_final.v SCAN_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt || status=1; \
 	scripts/xcheck.sh $(COMPACT_ECO_RESULTS)/6_final.v || status=1; \
-	DESIGN_JSON=eco/walker_slot/design.json scripts/xcheck.sh rtl || status=1; \
-	$(MAKE) walker-slot-visit || status=1; \
+	scripts/xcheck.sh rtl || status=1; \
+	$(MAKE) visit-bound || status=1; \
 	$(MAKE) targets VRU_LAYOUT=compact TARGETS_ODB=$(COMPACT_ECO_RESULTS)/6_final.odb \
 	  TARGETS_SYNTH=$(COMPACT_RESULTS)/1_synth.odb TARGETS_OUT=build/targets_compact || status=1; \
 	exit $$status
 
-# The derivative from a clean checkout: the patched copy, synthesis, the flow to GDS, the ECO stage,
+# The derivative from a clean checkout: synthesis, the flow to GDS, the ECO stage,
 # every check of signoff with the minimum-fragment workload's power, power and drop again with BIST
 # on all ten macros, and the own checks. Every step runs; the target fails if any of them failed.
 signoff-compact: compact-finish

@@ -3,8 +3,8 @@
 set -u
 bench=$(cd "$(dirname "$0")" && pwd)
 
-# A patched copy of tb/ (eco/) runs from the project's root, with the design file of its ECO in
-# BENCH_DESIGN, because the step files stay in tests/cases.
+# A scratch copy of tb/ (make queue-fault) runs from the project's root, with its own design file
+# in BENCH_DESIGN, because the step files stay in tests/cases.
 design=${BENCH_DESIGN:-design.json}
 [ -n "${BENCH_DESIGN:-}" ] || cd "$bench/.."
 

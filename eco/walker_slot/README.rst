@@ -1,6 +1,11 @@
 Walker slot
 ===========
 
+These patches, with ``flow/walker_slot*.mk`` and the ``walker_slot`` scripts of ``flow/``, built release 1.1 as a
+functional ECO on release 1.0's routed database. They run at commit f92016d, release 1.1's build, where ``rtl/`` and
+``tb/`` are release 1.0's. From commit f0ffc66 on, ``rtl/`` and ``tb/`` contain both patches, so they no longer apply,
+and neither the build nor CI uses anything here. The text below describes the patches as they were applied.
+
 Testbench
 ---------
 
