@@ -5,9 +5,9 @@ Release 1.1 adds the walker slot, which keeps the age walker within its 1,024-cy
 streams that pushed release 1.0 past it. Each walk gets a pace pointer, and when a walk falls eight pairs behind it
 one slot is withheld, whose two state edges both walks then read on (specification, section Aging). The change is a
 functional ECO on the routed database of release 1.0, made so that the outline, the pins and the port timing that the
-DPU top has integrated stay as they are. The RTL of release 1.0 stays in
-``rtl/`` as released, and the change is a patch in ``eco/walker_slot/`` that ``make walker-slot-src`` applies to a copy,
-so both releases build from one checkout.
+DPU top has integrated stay as they are. Release 1.1 was built with the RTL change as a patch in ``eco/walker_slot/``,
+applied to a copy of release 1.0's ``rtl/``, and that build runs at commit f92016d. ``rtl/`` and ``tb/`` contain
+the walker slot.
 
 .. list-table::
    :header-rows: 1

@@ -3,12 +3,12 @@ Compact derivative
 
 ``vru_compact`` is release 1.1's block on a smaller outline. The DPU carries two instances, and release 1.0's outline
 was sized for 52% of its core at synthesis, which left the north-west quarter and the strip above the hold pair
-sparsely filled. The derivative starts at 65% instead. Its function, sources, ports, edges, clocks, modes and limits
-are those of release 1.1: the RTL and testbench are the walker slot's patched copy (``make walker-slot-src``),
-unchanged, and the interface specification applies as it stands.
+sparsely filled. The derivative starts at 65% instead. Its ports, edges, clocks, modes and limits are those of release
+1.1, and the interface specification applies as it stands. It builds from ``rtl/`` and ``tb/``, which contain the
+walker slot.
 
-The layout is new. It comes from a fresh synthesis of the patched copy through the flow as the variant ``compact`` and
-through the ECO stage as the variant ``compact_eco``, whose database sign-off judges. Its sign-off configuration is
+The layout is new. It comes from a fresh synthesis of ``rtl/`` through the flow as the variant ``compact`` and through
+the ECO stage as the variant ``compact_eco``, whose database sign-off judges. Its sign-off configuration is
 ``signoff/vru_compact.toml`` (name ``vru-compact``), which includes the derivative's limits file and has no frozen
 table. ``make signoff-compact`` builds and checks it from a clean checkout.
 
@@ -20,7 +20,7 @@ table. ``make signoff-compact`` builds and checks it from a clean checkout.
      - compact derivative
    * - RTL and testbench
      - release 1.0's with the walker slot patch
-     - the same patched copy
+     - ``rtl/`` and ``tb/``, which contain the walker slot
    * - layout
      - ECO on release 1.0's database
      - fresh synthesis, flow variant ``compact``, ECO variant ``compact_eco``
@@ -66,10 +66,10 @@ and 1.1, ``compact`` here).
 Outline
 -------
 
-The fresh synthesis of the patched copy (``make compact-synth``) has 46,385 instances. In the floorplan database its
-standard cells take 5,858.4 um\ :sup:`2` and the ten macros 12,608.4 um\ :sup:`2`, 18,466.8 um\ :sup:`2` in all. At 65% that
-needs a core of 28,410 um\ :sup:`2`, or 206.4 x 137.6 um at 3:2. On the site grid (0.054 x 0.27 um) we take 3,818 sites by
-509 rows:
+The synthesis of release 1.1's sources for run compact1 (``make compact-synth``) had 46,385 instances. In the floorplan
+database its standard cells took 5,858.4 um\ :sup:`2` and the ten macros 12,608.4 um\ :sup:`2`, 18,466.8 um\ :sup:`2` in
+all. At 65% that needs a core of 28,410 um\ :sup:`2`, or 206.4 x 137.6 um at 3:2. On the site grid (0.054 x 0.27 um) we
+take 3,818 sites by 509 rows:
 
 - core 206.172 x 137.43 um = 28,334.2 um\ :sup:`2`, aspect 1.500,
 - utilization at synthesis 18,466.8 / 28,334.2 = 65.2%,
@@ -242,9 +242,9 @@ integration notes, section Compact derivative.
 Repairs and ECO
 ---------------
 
-The derivative's flow and ECO are release 1.0's (specification, section Physical flow) with these differences, each
-set for the layout in ``flow/variants.toml`` or in ``flow/compact.mk``, so that release 1.0's flow and ECO are
-unchanged.
+The derivative's flow and ECO are release 1.0's (integration notes, section Timing margins and models) with these
+differences, each set for the layout in ``flow/variants.toml`` or in ``flow/compact.mk``, so that release 1.0's flow
+and ECO are unchanged.
 
 - Hold repair after the tree and in the ECO may use the delay cells HB1xp67 to HB4xp67, which the platform's ``*xp*``
   pattern otherwise bars; setup is repaired first without them. The hold cells after the tree took 266.2 um\ :sup:`2`

@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed before any design work by working concrete cases through it, and fixed for every fault that a case
-could show. A second review of the fixed plan found six more cases, now settled in the interface specification. The third
-table keeps the weaknesses found during implementation, by reasoning about the RTL and in the bench runs. The last
+could show. A second review of the fixed plan found six more cases, now settled in the interface specification. The
+third table keeps the weaknesses found during implementation, by reasoning about the RTL and in the bench runs. The last
 table is the review of the release 1.1 plan (the walker slot), held in the same way before its design work, with one
-further row (E7) found when the patched RTL was first run. The review of the release 1.2 plan (the compact derivative)
+further row (E7) found when the walker slot's RTL was first run. Rows E5, E6 and E9 concern the ECO that built release
+1.1, and the checks that cover them run at commit f92016d. The review of the release 1.2 plan (the compact derivative)
 follows it. A row is covered when its named run passes, and the status of each run is in the README.
 
 .. list-table::
@@ -210,9 +211,9 @@ follows it. A row is covered when its named run passes, and the status of each r
      - moderate
      - Fixed in release 1.1 by the walker slot (rows E1 to E8), except for a table that goes stale at one epoch tick,
        which misses the bound by two cycles (row E8). Release 1.0 keeps the miss.
-     - ``make walker-slot-visit`` (white-box bench of the patched copy): ``+test=flood``, ``hammer``, ``flood_hammer``,
-       ``pause_stream`` and ``stale_hammer`` keep the bound (run visit2). On release 1.0 ``make visit-flood`` still
-       fails on the bound in both its runs
+     - ``make visit-bound`` (white-box bench build): ``+test=flood``, ``hammer``, ``flood_hammer``, ``pause_stream``
+       and ``stale_hammer`` keep the bound (run visit2). Release 1.0 fails on the bound in both runs (runs flood1 and
+       flood2)
 
 .. list-table:: Release 1.1
    :header-rows: 1
@@ -231,7 +232,7 @@ follows it. A row is covered when its named run passes, and the status of each r
      - The walk reads on the withheld slot's even edge and on the odd edge three cycles later, where the withheld slot's
        own write-back would have landed. Both go through the unchanged walk arbitration, which never grants an edge
        with a state write.
-     - ``+test=hammer`` and ``+test=flood_hammer`` on the patched copy, whose scoreboard checks every fragment, state
+     - ``+test=hammer`` and ``+test=flood_hammer`` in the sign-off bench, whose scoreboard checks every fragment, state
        and verdict at the ports. Gate simulation of the ECO netlist in sign-off's ``gatesim``. The macro models do
        not flag two accesses on one edge, so a lost access shows only through the scoreboard
    * - E2
@@ -269,8 +270,8 @@ follows it. A row is covered when its named run passes, and the status of each r
        neither replaced cells nor added flops, so the frozen check's except list as first written could not pass.
      - moderate
      - The request joins the existing hold beside ``bist_block``, so the edit is the pace logic and one gate.
-       Equivalence proves the edited netlist against the patched RTL. The except list names the new cells, their clock
-       and repair buffers and any resized or moved cell, each with its reason.
+       Equivalence proves the edited netlist against the walker slot's RTL. The except list names the new cells,
+       their clock and repair buffers and any resized or moved cell, each with its reason.
      - sign-off run of the ECO configuration (checks ``frozen``, ``equiv``, ``rtl``)
    * - E6
      - A few hundred new flops stitched in placement order would land on the one or two chains that pass the walker and
@@ -287,7 +288,7 @@ follows it. A row is covered when its named run passes, and the status of each r
      - moderate
      - A threshold of eight pairs, which keeps the bound: 7 x (131 + 9) = 980 cycles, against 1,024 (interface
        specification, section Aging).
-     - withheld count of the white-box ``+test=workload`` run (``make walker-slot-visit``)
+     - withheld count of the white-box ``+test=workload`` run (``make visit-bound``)
    * - E8
      - When a flood goes stale at one epoch tick under a stream, 510 contexts need an eviction slot each. With the
        request dropped only while the queue had no room, the walk still withheld about one slot in four during the
@@ -306,9 +307,9 @@ follows it. A row is covered when its named run passes, and the status of each r
        head and tail of the storm, 2 to 4 and 0 to 3 cycles with the phase of the tick. A room rule that
        over-committed the eviction queue once passed the bench, and only the two-key Murphi model caught it. The
        white-box bench now checks the queue against a reference queue in every load (``tb/evict_queue_check.sv``,
-       run queue1), and fails on such a rule (``make walker-slot-queue-fault``, run queuefault1).
+       run queue1), and fails on such a rule (``make queue-fault``, run queuefault1).
        Listed as open after three attempts.
-     - ``make walker-slot-storm`` (white-box ``+test=stale_tick``, fails on the bound)
+     - ``make visit-storm`` (white-box ``+test=stale_tick``, fails on the bound)
    * - E9
      - The ECO's route gave the abstract obstructions that release 1.0 did not have (about 290 um2 on M2 to M7 in run
        ws2), because the router laid the rerouted nets anywhere and also rerouted released nets that stood in its way

@@ -194,7 +194,8 @@ Resets
 Each clock domain has its own reset port (``core_rst_n``, ``ctrl_rst_n``, ``trst_n``), and the top may assert any of
 them alone, at any time. What each one does is in the interface specification, section Resets. The block takes
 ``core_rst_n`` and ``ctrl_rst_n`` through synchronizers on assertion and on release, so their clocks must run while they
-are asserted and when they are released. ``trst_n`` resets the TAP asynchronously and is independent of the other two.
+are asserted and when they are released. Each of the two must stay low for at least four edges of its clock, so that
+the reset has acted before the port rises. ``trst_n`` resets the TAP asynchronously and is independent of the other two.
 It must be released with ``tms`` high, because the block's timing has no removal check on it.
 
 At power-up the top asserts all three resets with the clocks running. The order of release is free, except that
@@ -237,6 +238,10 @@ boundary-scan register, and every unused instruction selects ``BYPASS``. A BIST 
 (interface specification, section Memory BIST and the TAP), and a core reset is needed afterwards to reopen the inputs.
 The chains, the TAP and the BIST procedure are described for the test team in the test notes.
 
+One limit of the status read is known. If a core reset or a new rise of ``START`` comes within three ``tck`` periods
+of done rising, before the TAP has taken the fail bits, a capture may show done with fail bits that were taken while
+they changed. Software that clears the core only after it has read done through the TAP is not exposed to this.
+
 Timing margins and models
 -------------------------
 
@@ -263,7 +268,7 @@ margins). They cover the paths inside the block, and the top does not add them a
    * - on-chip variation
      - 5% early and late
    * - derate on the fakeram macros
-     - 10% early and late on the macros' own delays
+     - 10% on the macros' clock-to-output, early and late, and on their setup and hold checks
    * - ctrl_clk source latency
      - 10 ps early and late
 
@@ -315,10 +320,12 @@ abstract and every timing model against that database. It fails when a view is m
 Release 1.1
 -----------
 
-Release 1.1 adds the walker slot, a functional ECO on the routed database of release 1.0 (the architecture plan,
-section Release 1.1). The ECO keeps the outline, the pins and the port timing that the DPU top has integrated, so the
-top should be able to take the new views without changing anything of its own. We check that by building the views
-again from the ECO database and comparing them with those of v1.0.
+Release 1.1 added the walker slot as a functional ECO on the routed database of release 1.0 (changes in release 1.1).
+The ECO kept the outline, the pins and the port timing that the DPU top had integrated, so the top should be able to
+take the new views without changing anything of its own. We checked that by building the views again from the ECO
+database and comparing them with those of v1.0. The ECO and the targets that compare its views (``make
+handoff-walker-slot`` and ``make handoff-walker-slot-compare``) stay in the tree outside the build and CI, and they run
+at commit f92016d, release 1.1's build.
 
 ``make handoff-walker-slot`` builds v1.0's views into ``build/handoff/`` as ``make handoff`` does, and the views of the
 ECO database into ``build/handoff_walker_slot/`` with the same rules and the same checks of the LEF abstract and the
@@ -423,7 +430,7 @@ the tolerance, the tck ports among them (``runs/handoff3_models.txt``).
 Compact derivative
 ------------------
 
-The compact derivative (specification, chapter Compact derivative) is release 1.1's block on a smaller outline, with the
+The compact derivative (Compact derivative) is release 1.1's block on a smaller outline, with the
 same ports, edges, clocks, modes, resets, test access and port budgets. Everything above holds for it, except what this
 section gives. Its views are built from its own layout, so the top takes it as a new block: the outline, every pin
 position, the M7 bands and the bump sites move.

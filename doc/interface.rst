@@ -268,16 +268,19 @@ A fragment is processed in one slot as follows.
    verdict returns. This keeps the generation from wrapping while a verdict is outstanding.
 4. Outcome. In the permit state the fragment goes to egress at once with the context's action index. In the deny state it
    is freed without drop checks, and its coverage is still recorded so that the context can complete. A fragment in deny
-   that runs past 16 KB records its granules up to the last one (127). A fragment of length 0 in deny sets no granule and
-   adds nothing to the received count. If it is a last fragment, it sets the total to its start, which can complete the
-   context, and at offset 0 it makes the total unknown again. In the pending state the fragment is appended to the
-   datagram's held list. A first fragment in the pending state also sends the policy request, once per context; a
-   repeated first fragment is held like any other.
+   that runs past 16 KB records its granules up to the last one (127). A last fragment that does so sets the total to
+   32,767, which the saturated count never reaches, so the context completes only if a later last fragment sets a total
+   within 16 KB, and otherwise ages out. A fragment of length 0 in deny sets no granule and adds nothing to the received
+   count. If it is a last fragment, it sets the total to its start, which can complete the context, and at offset 0 it
+   makes the total unknown again. In the pending state the fragment is appended to the datagram's held list. A first
+   fragment in the pending state also sends the policy request, once per context; a repeated first fragment is held like
+   any other.
 5. Coverage. Every fragment that does not drop its datagram sets its granules in the bitmap, adds its rounded-up length to the
    received count and raises the highest end seen. A last fragment sets the total.
 6. Completion. A datagram is complete when the total is known, the received count times 8 is at least the total, and every
    granule below the total is covered. A complete context is freed when its verdict is known (permit, or deny with no
-   request outstanding).
+   request outstanding). A dropping fragment does not test completion, so a context that it leaves complete stays in
+   deny until a later fragment completes it, its outstanding verdict is applied, or it ages out.
 
 Duplicates. A fragment that repeats an earlier one without touching an interior granule is accepted and counted again, so a
 duplicate within one granule can still complete a datagram early. The bitmap test catches a missing granule, but not a
@@ -304,12 +307,13 @@ A held last fragment leaves with length ``total - start``. Every other held frag
 Aging
 -----
 
-An epoch counter advances every ``2^EPOCH_SHIFT`` core cycles. A context records the epoch of its allocation in 5 bits,
-and is stale once ``(epoch - age) mod 32`` reaches ``AGE_LIMIT``, unless its policy request is outstanding (pending with
-the request sent, or deny with a request outstanding). A background walker checks every context, mostly without taking
-a slot. A stale context that the walker finds is evicted in a slot of its own: it is freed and its held list drains to
-``free_*``. A fragment slot that finds a stale way in its set evicts it in place (lookup rules 1 and 2). Both kinds of
-eviction are counted in ``CNT_EVICTIONS``.
+An epoch counter advances every ``2^EPOCH_SHIFT`` core cycles. A new ``EPOCH_SHIFT`` takes effect at once. The epoch
+count keeps its value and ticks next within one period of the new value. A context records the epoch of its allocation
+in 5 bits, and is stale once ``(epoch - age) mod 32`` reaches ``AGE_LIMIT``, unless its policy request is outstanding
+(pending with the request sent, or deny with a request outstanding). A background walker checks every context, mostly
+without taking a slot. A stale context that the walker finds is evicted in a slot of its own: it is freed and its held
+list drains to ``free_*``. A fragment slot that finds a stale way in its set evicts it in place (lookup rules 1 and 2).
+Both kinds of eviction are counted in ``CNT_EVICTIONS``.
 
 A context with its request outstanding is freed only after its verdict, so the ACL engine must answer every request.
 A request that is never answered keeps its way taken until the next core reset.
@@ -405,6 +409,11 @@ Where requests meet on one resource, the outcome is as follows.
      - a verdict accepted two or more cycles before the fragment is applied first; otherwise the order is free
    * - drains of two datagrams
      - in the order of their verdicts, drops or evictions
+   * - policy requests
+     - sent in the order of their slots
+   * - handles freed in their own slot (a dropping fragment, a fragment in deny, a fragment counted in
+       ``CNT_NO_CONTEXT``)
+     - leave in the order of their slots. Against drained handles the order is free
    * - ``egr_*`` against ``free_*``
      - independent, order free
    * - an eviction and a fragment of the same context
@@ -423,7 +432,8 @@ Resets
 Each domain has its own reset. The block needs its clocks running during a reset: assertion and release are both taken
 through a three-stage synchronizer, so the synchronized reset follows its port by three clock edges. The registers it
 clears take it on the next edge, so every output of the domain is defined from the fourth clock edge after the port
-falls, and the domain leaves reset within four edges of the port rising.
+falls, and the domain leaves reset within four edges of the port rising. ``core_rst_n`` and ``ctrl_rst_n`` must each
+stay low for at least four edges of their clock, so that the reset has acted before the port rises.
 
 .. list-table::
    :header-rows: 1
@@ -433,25 +443,29 @@ falls, and the domain leaves reset within four edges of the port rising.
    * - ``core_rst_n``
      - Clears the pipeline, policy buffer, hold queue, drain queue, output FIFOs, walker, counters and BIST engine. On
        release, the hash secret copy is loaded from the registers, and all 512 contexts are swept to free over 512 cycles,
-       each generation advanced by one. ``frag_ready`` and ``acl_vd_ready`` stay low and no core output is valid until the
-       sweep ends (see Throughput and latency for the exact cycle). Fragments held or on their way out are lost, and
-       their handles are not returned. The ACL engine must have answered or flushed every earlier request before the
-       sweep ends.
+       each generation advanced by one. A ``HASH_SECRET`` write answered before ``core_rst_n`` rises is in the copy, and
+       one taken after the rise may not be. ``frag_ready`` and ``acl_vd_ready`` stay low and no core output is valid
+       until the sweep ends (see Throughput and latency for the exact cycle). Fragments held or on their way out are
+       lost, and their handles are not returned. The ACL engine must have answered or flushed every earlier request
+       before the sweep ends.
    * - ``ctrl_rst_n``
-     - Returns the registers to their reset values. Traffic goes on. The hash secret copy in use does not change. The AXI
-       port accepts nothing while the reset is asserted.
+     - Returns the registers to their reset values. Traffic goes on. The hash secret copy in use does not change.
    * - ``trst_n``
      - Returns the TAP to Test-Logic-Reset, clears ``MBIST_CTRL`` and so aborts a running BIST.
 
-The first access after any reset ends is served normally.
+An access in progress when ``core_rst_n`` or ``ctrl_rst_n`` falls, or taken on one of the four edges up to and including
+the one on which the reset acts, may be lost. A fragment's handle is then not returned, and an AXI access gets no
+response, so the AXI master must have no access outstanding during a ctrl reset, or be reset with ``ctrl_rst_n``. After
+that edge the domain's ports accept nothing until it leaves reset. The first access after any reset ends is served
+normally.
 
 Registers
 ---------
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit registers on word addresses. It takes a write when address and
 data are both valid, and answers every access with OKAY, or SLVERR for an unmapped address or a write to a read-only
-register (which then has no effect). ``axi_wstrb`` selects the bytes written. One write and one read can be served at the
-same time.
+register (which then has no effect). Address bits 1:0 are ignored. ``axi_wstrb`` selects the bytes written. One write
+and one read can be served at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +484,21 @@ same time.
      - ``STATUS``
      - RO
      -
-     - bit 0 inputs open (sweep done, no BIST), bit 1 BIST running, bit 2 BIST done, bits 25:16 unallocated hold pool
-       entries
+     - bit 0 fragment port open (the core-reset sweep has ended, and no BIST run has been requested since), bit 1 BIST
+       running, bit 2 BIST done, bits 25:16 unallocated hold pool entries
    * - 0x008
      - ``AGE_CTRL``
      - RW
      - 0x0000_0810
      - bits 4:0 ``EPOCH_SHIFT`` (12 to 24; lower values act as 12, higher as 24), bits 12:8 ``AGE_LIMIT`` (2 to 31; lower
-       values act as 2). Both read back as written, and the limits apply only to their use
+       values act as 2). Both read back as written, and the limits apply only to their use. Other bits read as 0 and
+       ignore writes
    * - 0x00C
      - ``HOLD_RESERVE``
      - RW
      - 0x0000_0040
-     - bits 9:0 reserve of hold pool entries in each bank (values below 2 act as 2), reads back as written
+     - bits 9:0 reserve of hold pool entries in each bank (values below 2 act as 2), reads back as written. Other bits
+       read as 0 and ignore writes
    * - 0x010 to 0x034
      - ``HASH_SECRET0`` to ``HASH_SECRET9``
      - RW
@@ -546,7 +562,8 @@ code        instruction     length  data register
 =========== =============== ======= ==========================================================
 0001        ``IDCODE``      32      0x1565_2001
 1000        ``MBIST_CTRL``  11      bits 9:0 macro mask, bit 10 ``START``. Captures its current value
-1001        ``MBIST_STAT``  12      bits 9:0 fail, bit 10 done, bit 11 running. Capture only
+1001        ``MBIST_STAT``  12      bits 9:0 fail, bit 10 done, bit 11 running. Capture only. The bits shifted in
+                                    pass through to ``tdo`` and are not stored
 1111        ``BYPASS``      1
 =========== =============== ======= ==========================================================
 
@@ -563,15 +580,25 @@ bit   macro          bit   macro
 ===== ============== ===== ==============
 
 ``MBIST_CTRL`` resets to mask 0x3FF with ``START`` 0. A rise of ``START`` requests a run on the masked macros. The core
-closes ``frag_ready`` and ``acl_vd_ready``, finishes the verdicts it has taken, and waits until the pipeline, drain queue,
-policy buffer and output FIFOs are empty. It then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-up r0) on every masked macro at once, at core speed. From the start of the run until the next core reset,
-``acl_vd_ready`` is high and every verdict is discarded and counted in ``CNT_DISCARDS``, because the run overwrites the
-generations that would reject it.
-A fall of ``START`` before the run has begun withdraws the request, and the inputs stay closed until the next core reset. A fail bit is set by any read that differs from
-the expected word. Done is set at the end and stays until the next rise of ``START`` or a core reset. A fall of ``START``
-aborts a run, which clears running and done. After a run, complete or aborted, ``frag_ready`` stays low until the next core
-reset, and the memory contents are lost.
+closes ``frag_ready`` at once. While the fragment port's register holds a fragment, or may still take one, it keeps
+``acl_vd_ready`` and the age walk open, because a fragment waiting there for a hold entry can only get one from a
+verdict or an eviction. It then closes ``acl_vd_ready``, finishes the verdicts it has taken and the evictions that the
+walker has queued, and waits until the pipeline, drain queue, policy buffer and output FIFOs are empty and both ready
+outputs are low. Every fragment and verdict that was taken is therefore processed before the run starts. The core then
+runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on every masked macro at once, at core speed.
+With an empty mask the run takes its usual length, tests no macro and ends with done and no fail bit. From the start of
+the run until the next core reset, ``acl_vd_ready`` is high and every verdict is discarded and counted in
+``CNT_DISCARDS``, because the run overwrites the generations that would reject it. A fall of ``START`` before the run
+has begun withdraws the request, and the inputs stay closed until the next core reset.
+
+A fail bit is set by any read that differs from the expected word. Done is set at the end and stays until the next rise
+of ``START`` or a core reset. A fall of ``START``, or a TAP reset, aborts a run in progress and clears running and done.
+After the run has ended, either one leaves done and the fail bits as they are. After a run, complete or aborted,
+``frag_ready`` stays low until the next core reset, and the memory contents are lost.
+
+Done and running reach the TAP through synchronizers. The TAP takes the fail bits once, at the rise of its synchronized
+done, and clears them when that done falls, so every capture of ``MBIST_STAT`` shows a state that the core had (done
+with the fail bits of the run, or not done with no fail bit).
 
 Test
 ----

@@ -212,8 +212,8 @@ Walker slot
 
 Release 1.1 lets the age walker have a slot withheld when a walk falls behind its pace (specification, sections Pace
 and Withheld slot). With ``WALKER_SLOT`` set, ``slot_pipeline.m`` gains the two walks, the eviction queue, eviction
-slots and the walker's request with the scheduler's hold, cycle by cycle as the patched ``age_walker``, ``slot_sched``
-and ``ctx_pipe`` have them. With ``WALKER_SLOT`` false none of it is built in, and the run ``slot_pipeline`` gives the
+slots and the walker's request with the scheduler's hold, cycle by cycle as ``age_walker``, ``slot_sched`` and
+``ctx_pipe`` have them. With ``WALKER_SLOT`` false none of it is built in, and the run ``slot_pipeline`` gives the
 same 3,264,576 states and 19,003,132 rules fired as the model adopted for release 1.0.
 
 The model adds the following:
@@ -326,7 +326,7 @@ after 1,539,560 states in 467 s on one thread, too long for the findings target.
 The walker runs leave out the BIST hold, the core reset and its sweep, the pace arithmetic and the threshold of eight
 pairs, the candidate map, a second set (so an eviction slot never meets a fragment of another set) and a lag for each
 walk. The visit bound, the rate under attack loads and the stale-table case of design review E8 are rates, not
-orderings, and the white-box bench measures them (``make walker-slot-visit``).
+orderings, and the white-box bench measures them (``make visit-bound`` and ``make visit-storm``).
 
 Results
 -------

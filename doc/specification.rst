@@ -597,9 +597,11 @@ through the TAP, which reports done and one fail bit for each macro. The instruc
 and the sequence are in the interface specification, section Memory BIST and the TAP. A run makes ten accesses to each of
 the 256 words of a macro, so it takes at least 2,560 core cycles (2.1 us) after the core side is quiet.
 
-When a run is requested, ``mbist_ctrl`` closes the inputs and waits until the pipeline, drain queue, policy buffer and
-output FIFOs are empty and no output is valid. Only then does it switch the collars to BIST. The inputs stay closed until
-the next core reset, also after a run aborted by a TAP reset, because the run leaves the contexts and free maps stale.
+When a run is requested, ``mbist_ctrl`` raises ``close_inputs``, and the core closes its ports and empties itself in the
+order that the interface specification, section Memory BIST and the TAP, gives. The core's ``quiet`` register rises once
+``close_inputs`` is high, both ready flops are low, the pipeline is idle and every queue is empty, and only then does
+``mbist_ctrl`` switch the collars to BIST. The inputs stay closed until the next core reset, also after a run aborted by
+a TAP reset, because the run leaves the contexts and free maps stale.
 
 All core_clk and ctrl_clk flops except the synchronizers (the two reset synchronizers and the BIST start synchronizer)
 are scan flops on 16 chains, ordered by placement, with lengths within 2% of each other. A DLLx1 lockup latch sits wherever a chain passes from one clock to the other, and no
@@ -803,7 +805,8 @@ withhold slots, and each costs the fragment port one slot. The requirements char
 contexts, so this is a cost that release 1.1 adds. It is the price of keeping the visit bound under such a load
 (design review E2).
 
-The white-box bench of the patched copy (``make walker-slot-visit``) measures it under these attack loads:
+The testbench measures it under these attack loads, at the ports in the sign-off bench and with the visit gaps in its
+white-box build (``make visit-bound``, and ``make visit-storm`` for ``stale_tick``):
 
 - ``flood``: datagrams that never send their first fragment take all 512 contexts, and 3,600 fragments of the 319 that
   the hold reserve dropped to deny follow back to back,
@@ -866,9 +869,9 @@ one whose verdict was known when it was accepted, and its wait runs from its acc
      - 10
      - 889 / 129
 
-The figures are from run visit2 (``make walker-slot-visit`` and ``make walker-slot-storm`` on the patched copy of
-commit 275e34d). Withheld slots are counted against all grant cycles of the run. ``stale_hammer`` lets 24 contexts of
-the streamed way go stale at one tick and checks at the ports that all of them are evicted in time.
+The figures are from run visit2, on the sources of release 1.1 (commit 275e34d). Withheld slots are counted against all
+grant cycles of the run. ``stale_hammer`` lets 24 contexts of the streamed way go stale at one tick and checks at the
+ports that all of them are evicted in time.
 
 ``stale_tick`` misses the visit bound by two cycles. All 510 contexts go stale at one tick, every one of them needs an
 eviction slot of its own, and the walk waits for room in the eviction queue, so it cannot clear the table faster than
@@ -951,7 +954,7 @@ buffer closes it, and the halos keep room for more if the tap lands late.
 Flops
 ~~~~~
 
-The RTL has about 6,440 flops, against the 8,300 planned. We counted them in a generic Yosys synthesis of the RTL
+The first RTL had about 6,440 flops, against the 8,300 planned. We counted them in a generic Yosys synthesis of the RTL
 (``read_slang``, ``synth -top vru``), with the hierarchy kept for the figures per unit. That run gives 6,470, and a flat
 run 6,436, because it merges or removes a few constant and duplicate flops across units.
 
@@ -1181,6 +1184,12 @@ against 1,024 in the minimum-fragment workload (``make visit-bound`` in run eco7
 age. The netlist of that commit has 46,073 cells and 18,209 um\ :sup:`2` (Yosys); in the floorplan database its cells
 take 5,825 um\ :sup:`2`, 52.6% of the core with the macros (``make targets`` on run eco11), within the 52% +-1 of the
 frozen outline.
+
+The walker slot (see Aging) followed for design review I5, first as release 1.1's functional ECO and then in the RTL
+itself (commit f0ffc66). Commit 7893dfd then mended four faults that failing tests showed: a BIST request now waits
+until both ready outputs have fallen and keeps the verdict port and the age walk open while the fragment register holds
+a fragment, completion compares the saturated count, and the TAP takes the fail bits once at the rise of done. The
+flow's synthesis of that commit has 46,380 cells, 6,898 of them flops, and 18,230 um\ :sup:`2`.
 
 The outline follows from the synthesized netlist of commit f2e0c09 at 52% utilization and 3:2, and is fixed from now on.
 The flow takes it as an explicit die and core area, and the floorplan check holds the flow to it.

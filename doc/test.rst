@@ -164,7 +164,8 @@ in bit 0.
    * - 1001
      - ``MBIST_STAT``
      - 12
-     - bits 9:0 fail, bit 10 done, bit 11 running. Capture only, the bits shifted in are dropped
+     - bits 9:0 fail, bit 10 done, bit 11 running. Capture only. The bits shifted in pass through to ``tdo`` and are
+       not stored
    * - 1111 and every other code
      - ``BYPASS``
      - 1
@@ -245,11 +246,13 @@ simulation of the BIST run (``bist_all``) goes through these steps:
 8. Assert ``core_rst_n`` to reopen the block's inputs. The run leaves the memories and contexts overwritten, so
    ``frag_ready`` stays low until the next core reset.
 
-After the rise of ``START`` the block closes ``frag_ready`` and ``acl_vd_ready``, finishes the verdicts it has taken and
-waits until its pipeline and queues are empty. The run itself makes ten accesses to each of the 256 words of a macro,
-all masked macros at once, so it takes at least 2,560 core cycles (2.1 us, about 107 ``tck`` cycles) from then. Done
-stays set until the next rise of ``START`` or a core reset. A fall of ``START`` (step 3 repeated) or a TAP reset aborts
-the run and clears running and done.
+After the rise of ``START`` the block closes its ports and processes every fragment and verdict that it has taken, as
+the interface specification, section Memory BIST and the TAP, describes. The run itself makes ten accesses to each of
+the 256 words of a macro, all masked macros at once, so it takes at least 2,560 core cycles (2.1 us, about 107 ``tck``
+cycles) from then. Done stays set until the next rise of ``START`` or a core reset. A fall of ``START`` (step 3
+repeated), or a TAP reset, aborts a run in progress and clears running and done. After the run has ended, either one
+leaves done and the fail bits as they are. A TAP reset by ``trst_n`` clears the TAP's copies of them, but the TAP takes
+them from the core again on the next ``tck`` edge, so a capture after the reset shows the result of the run.
 
 The testbench also runs BIST with one data bit held stuck in the model of a macro named by a plusarg, and checks that
 the fail bits name exactly that macro.
@@ -265,6 +268,6 @@ runs on the netlists.
 * A pair passed without a read holds no context that can age.
 * The eviction queue (``tb/evict_queue_check.sv``, bound into ``age_walker``): it never holds more than four
   entries, and every posted way and set is popped exactly once and in order, against a reference queue.
-* In the walker slot's patched copy, no slot is withheld in the minimum-fragment workload.
+* No slot is withheld in the minimum-fragment workload.
 
-The notes of the testbench and of the walker slot patch give each rule and the fault that shows it.
+The testbench notes give each rule and the fault that shows it.
