@@ -882,6 +882,19 @@ def build_coverage_rules(case):
         place.release()
         case.check_counters()
 
+    # saturated count in deny
+    # The received count stops at 4095 units (32,760 bytes), below each of these totals, so every
+    # context stays in deny and its probe is freed at once. The third count reaches exactly 4095
+    # without saturating.
+    for last in ((16384, 16383), (65528, 16383), (32768, 16376)):
+        denied = case.datagram(avoid={case.set_of(d) for d in case.datagrams})
+        case.send(denied, 320, 5, 1)
+        case.send_all(denied, [(2048 * n, 2048, 1) for n in range(8)])
+        case.send(denied, *last, 0)
+        case.send(denied, 800, 8, 1)
+        case.sync()
+    case.check_counters()
+
     # the late fragment's context has no first fragment, so a core reset takes its handle
     case.core_reset()
     case.check_counters()
