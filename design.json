@@ -44,13 +44,13 @@
       "+test=workload",
       "+test=latency,flood,hammer,flood_hammer,pause_stream,stale_tick,stale_hammer",
       "+test=bist_all",
-      "+test=bist_stuck +stuck_macro=u_state_1",
+      "+test=bist_stuck,bist_capture +stuck_macro=u_state_1",
       "+test=resets",
       "+test=verdicts",
       "+test=backpressure",
       "+test=pool",
       "+test=secret",
-      "+test=bist_traffic",
+      "+test=bist_traffic,bist_race,bist_hold_wait",
       "+test=coverage_rules",
       "+test=random"
     ]

@@ -423,6 +423,7 @@ module vru_tb;
     int           index;
     int           idle;
     longint       earliest;
+    longint       withdraw;
   } fragment_item_t;
 
   fragment_item_t fragment_queue [$];
@@ -431,8 +432,13 @@ module vru_tb;
   int             fragment_idle_left = 0;
   longint         fragment_gate = 0;
 
+  // An offer with a withdraw cycle is dropped after the sample of that cycle if it was not taken.
   task automatic drive_fragments();
     if (fragment_offering && frag_valid && frag_ready) begin
+      void'(fragment_queue.pop_front());
+      fragment_offering = 1'b0;
+      fragment_idle_loaded = 1'b0;
+    end else if (fragment_offering && fragment_queue[0].withdraw != 0 && cycle >= fragment_queue[0].withdraw) begin
       void'(fragment_queue.pop_front());
       fragment_offering = 1'b0;
       fragment_idle_loaded = 1'b0;
@@ -460,6 +466,8 @@ module vru_tb;
     int          delay;
     int          deadline;
     int          step;
+    longint      earliest;
+    longint      withdraw;
   } verdict_item_t;
 
   verdict_item_t verdict_queue [$];
@@ -481,8 +489,12 @@ module vru_tb;
       verdicts_accepted++;
       last_verdict_accept = cycle;
       verdict_accepts.push_back(cycle);
+    end else if (verdict_offering && verdict_queue[0].withdraw != 0 && cycle >= verdict_queue[0].withdraw) begin
+      void'(verdict_queue.pop_front());
+      verdict_offering = 1'b0;
+      verdict_delay_loaded = 1'b0;
     end
-    if (!verdict_offering && verdict_queue.size() > 0) begin
+    if (!verdict_offering && verdict_queue.size() > 0 && cycle + 1 >= verdict_queue[0].earliest) begin
       item = verdict_queue[0];
       if (item.mode != TAG_REQUEST || request_seen[item.request]) begin
         if (!verdict_delay_loaded) begin
@@ -1698,6 +1710,8 @@ module vru_tb;
     item.delay = int'(word[503:480]);
     item.deadline = word[447:416] == 32'hFFFF_FFFF ? 32'h7FFF_FFFF : int'(word[447:416]);
     item.step = step;
+    item.earliest = 0;
+    item.withdraw = 0;
     if (item.mode == TAG_REQUEST && (item.request >= HANDLE_LIMIT || !pushed[item.request]))
       abort($sformatf("step %0d: verdict names a fragment that was not sent", step));
     verdict_queue.push_back(item);
@@ -1761,6 +1775,7 @@ module vru_tb;
           fragment.index = index;
           fragment.idle = int'(word[503:480]);
           fragment.earliest = fragment_gate;
+          fragment.withdraw = 0;
           fragment_queue.push_back(fragment);
         end
         OP_VERDICT: begin
@@ -1944,6 +1959,602 @@ module vru_tb;
     end
   endtask
 
+  // Directed BIST tests
+  // These three build their stimulus here instead of reading tests/cases, because each is timed
+  // against S, the core edge at which START leaves its two-flop synchronizer.
+  localparam logic [11:0]  ADDR_STATUS = 12'h004;
+  localparam logic [3:0]   IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0]   IR_MBIST_STAT = 4'b1001;
+  localparam logic [9:0]   MASK_ALL = 10'h3FF;
+  localparam logic [319:0] SECRET_RESET = 320'hfa01acbe_3bb7426a_0cf23080_a32dcb77_b4307bae_cb2bcad0_b08fa343_3d256741_c20e5b25_da565a6d;
+  localparam int           EDGE_MARGIN_PS = 100;
+  localparam longint       RUN_LIMIT = 20000;
+
+  int next_index = 0;
+  int next_datagram = 0;
+
+  function automatic bit directed_test(input string name);
+    return name == "bist_race" || name == "bist_hold_wait" || name == "bist_capture";
+  endfunction
+
+  function automatic logic [31:0] directed_handle(input int index);
+    return {16'h00D1, 16'(index)};
+  endfunction
+
+  function automatic int new_index();
+    next_index++;
+    return next_index;
+  endfunction
+
+  // IPv4 key with a new identification
+  function automatic logic [296:0] new_key();
+    logic [296:0] key;
+    next_datagram++;
+    key = '0;
+    key[31:0] = 32'hC0A8_0A01;
+    key[159:128] = 32'h0A0B_0C0D;
+    key[271:256] = 16'(next_datagram * 40503);
+    key[295:288] = 8'd17;
+    return key;
+  endfunction
+
+  // Toeplitz hash with the reset secret
+  function automatic logic [7:0] key_set(input logic [296:0] key);
+    logic [7:0] set;
+    set = '0;
+    for (int j = 0; j < 8; j++)
+      for (int i = 0; i < 297; i++)
+        set[j] = set[j] ^ (key[i] & SECRET_RESET[i + j]);
+    return set;
+  endfunction
+
+  // tag of a new context in a set with both ways free, generation relative
+  function automatic logic [12:0] free_set_tag(input logic [7:0] set);
+    return {set[0], set, 4'd0};
+  endfunction
+
+  function automatic logic [127:0] egress_word(input int index, input int offset_units, input int length,
+                                               input logic [7:0] action, input logic [12:0] tag, input bit more);
+    logic [127:0] word;
+    word = '0;
+    word[31:0] = directed_handle(index);
+    word[45:32] = 14'(offset_units * 8);
+    word[59:46] = 14'(length);
+    word[67:60] = action;
+    word[80:68] = tag;
+    word[81] = offset_units == 0;
+    word[82] = !more;
+    return word;
+  endfunction
+
+  task automatic expect_handle(input int index, input int kind, input int order, input int group, input int seq,
+                               input logic [127:0] descriptor, input bit request, input logic [12:0] request_tag);
+    logic [255:0] record;
+    record = '0;
+    record[31:0] = directed_handle(index);
+    record[34:32] = 3'(kind);
+    record[42:40] = 3'(order);
+    record[63:44] = 20'(group);
+    record[95:64] = 32'(seq);
+    record[223:96] = descriptor;
+    record[224] = request;
+    record[237:225] = request_tag;
+    record[238] = request;
+    record[255:240] = 16'hFFFF;
+    expected[index] = record;
+  endtask
+
+  task automatic offer_fragment(input int index, input logic [296:0] key, input int offset_units, input int length,
+                                input bit more, input longint earliest, input longint withdraw);
+    fragment_item_t item;
+    item.data = '0;
+    item.data[296:0] = key;
+    item.data[309:297] = 13'(offset_units);
+    item.data[310] = more;
+    item.data[324:311] = 14'(length);
+    item.data[356:325] = directed_handle(index);
+    item.index = index;
+    item.idle = 0;
+    item.earliest = earliest;
+    item.withdraw = withdraw;
+    fragment_sent[index] = item.data;
+    sent_step[index] = -1;
+    pushed[index] = 1'b1;
+    fragment_queue.push_back(item);
+  endtask
+
+  task automatic offer_verdict(input int index, input bit permit, input logic [7:0] action, input longint earliest,
+                               input longint withdraw);
+    verdict_item_t item;
+    item.word = {10'd0, action, permit, 13'd0};
+    item.mode = TAG_REQUEST;
+    item.request = index;
+    item.delay = 0;
+    item.deadline = 32'h7FFF_FFFF;
+    item.step = -1;
+    item.earliest = earliest;
+    item.withdraw = withdraw;
+    verdict_queue.push_back(item);
+    verdicts_pushed++;
+  endtask
+
+  // last cycle with frag_ready high, for the slot phase
+  longint ready_last = 0;
+
+  always @(core_after)
+    if (frag_ready)
+      ready_last = cycle;
+
+  task automatic wait_open();
+    while (core_reset_active)
+      @(core_after);
+  endtask
+
+  task automatic case_reset(input int cycles);
+    core_reset_pulse(cycles, 1'b0, -1);
+    wait_open();
+    foreach (generation_known[n])
+      generation_known[n] = 1'b0;
+    order_last.delete();
+    either_choice.delete();
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] response;
+    axi_read(ADDR_STATUS, 0, status, response);
+    checked_reads++;
+    if (response != 2'b00)
+      fail($sformatf("read of STATUS response %0d", response));
+  endtask
+
+  // polls STATUS until it shows the run (running or done) or the cycle limit passes
+  task automatic wait_run_begun(input longint last_cycle, output logic [31:0] status);
+    do
+      read_status(status);
+    while (status[2:1] == 2'b00 && cycle < last_cycle);
+  endtask
+
+  // Core edge m rises at 1 ns plus m periods, and the sample where cycle becomes m comes just before it.
+  function automatic longint since_first_edge_ps(input realtime moment);
+    return longint'(moment * 1000.0 + 0.5) - 1000;
+  endfunction
+
+  function automatic int edge_distance_ps(input realtime moment);
+    longint phase;
+    phase = since_first_edge_ps(moment) % longint'(period_ps);
+    return int'(phase < longint'(period_ps) - phase ? phase : longint'(period_ps) - phase);
+  endfunction
+
+  function automatic longint edge_after(input realtime moment);
+    return since_first_edge_ps(moment) / longint'(period_ps) + 1;
+  endfunction
+
+  // shifts START 1 and the mask into MBIST_CTRL, which must be selected, and stops in Pause-DR
+  task automatic tap_arm_start(input logic [9:0] mask);
+    logic        bit_out;
+    logic [10:0] value;
+    value = {1'b1, mask};
+    if (!tap_idle_known)
+      tap_to_idle();
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int n = 0; n < 11; n++)
+      tap_step(n == 10, value[n], bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // The update edge is the third TCK edge after Pause-DR. Stay in Pause-DR until that edge is at
+  // least 100 ps from every core edge, so that the synchronizer takes START at a known core edge.
+  task automatic tap_align_start();
+    logic bit_out;
+    while (edge_distance_ps($realtime + 60.0) < EDGE_MARGIN_PS)
+      tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Also wait until frag_ready will be high on S+1 (ready_late 0) or on S+2 (ready_late 1). A TCK
+  // period is 24 core cycles and 8 ps, so that parity holds for about a hundred TCK periods.
+  task automatic tap_align_phase(input bit ready_late);
+    logic   bit_out;
+    longint start_edge;
+    int     waited;
+    waited = 0;
+    forever begin
+      start_edge = edge_after($realtime + 60.0) + 1;
+      if (edge_distance_ps($realtime + 60.0) >= EDGE_MARGIN_PS && ((start_edge + 1 - ready_last) % 2 == 0) != ready_late)
+        break;
+      if (++waited > 250) begin
+        fail("BIST race: slot phase never aligned with START");
+        break;
+      end
+      tap_step(1'b0, 1'b0, bit_out);
+    end
+  endtask
+
+  // Pause-DR to Run-Test/Idle through Update-DR; returns S
+  task automatic tap_release_start(output longint start_edge);
+    logic bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    start_edge = edge_after($realtime) + 1;
+    fragments_closed = 1'b1;
+    fragments_closed_from = start_edge + 3;
+  endtask
+
+  task automatic tap_start_low();
+    logic [63:0] seen;
+    if (!tap_idle_known)
+      tap_to_idle();
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(11, {53'd0, 1'b0, MASK_ALL}, seen);
+  endtask
+
+  task automatic tap_wait_done(input logic [9:0] expect_fail, input string when);
+    logic [63:0] seen;
+    int          polls;
+    tap_instruction(IR_MBIST_STAT);
+    polls = 0;
+    do begin
+      tap_idle(16);
+      tap_data(12, 64'h0, seen);
+      if (++polls > 200) begin
+        fail($sformatf("MBIST_STAT shows no done %s", when));
+        return;
+      end
+    end while (!seen[10]);
+    checked_tap++;
+    if (seen[11])
+      fail($sformatf("MBIST_STAT running with done set %s", when));
+    if (seen[9:0] != expect_fail)
+      fail($sformatf("BIST fail bits %03h %s, expected %03h", seen[9:0], when, expect_fail));
+  endtask
+
+  // BIST request against a transfer
+  task automatic race_case(input int variant, input bit ready_late);
+    logic [296:0] key;
+    logic [296:0] other_key;
+    logic [12:0]  tag;
+    logic [12:0]  other_tag;
+    logic [7:0]   set;
+    logic [7:0]   other_set;
+    logic [7:0]   action;
+    logic [31:0]  status;
+    int           first;
+    int           index;
+    int           second;
+    int           taken;
+    int           verdicts_before;
+    bit           requested;
+    longint       start_edge;
+    string        label;
+
+    fork
+      case_reset(10);
+      tap_start_low();
+    join
+
+    // datagram P, permitted
+    key = new_key();
+    set = key_set(key);
+    tag = free_set_tag(set);
+    action = 8'(8'h60 + 8'(variant));
+    first = new_index();
+    expect_handle(first, KIND_EGRESS, 0, 0, 0, egress_word(first, 0, 64, action, tag, 1'b1), 1'b1, tag);
+    offer_fragment(first, key, 0, 64, 1'b1, 0, 0);
+    offer_verdict(first, 1'b1, action, 0, 0);
+    wait_quiet(-1, 16);
+    if (handle_state[first] != STATE_DONE)
+      fail($sformatf("BIST race: first fragment %08h of a permitted datagram never left", directed_handle(first)));
+
+    index = new_index();
+    second = 0;
+    case (variant)
+      0: expect_handle(index, KIND_EGRESS, 0, 0, 0, egress_word(index, 20, 8, action, tag, 1'b1), 1'b0, '0);
+      1: begin
+        do begin
+          other_key = new_key();
+          other_set = key_set(other_key);
+        end while (!other_set[0] || other_set == set);
+        other_tag = free_set_tag(other_set);
+        expect_handle(index, KIND_LOST, 0, 0, 0, '0, 1'b1, other_tag);
+      end
+      default: begin
+        // datagram R, two fragments held for its verdict
+        do begin
+          other_key = new_key();
+          other_set = key_set(other_key);
+        end while (other_set == set);
+        other_tag = free_set_tag(other_set);
+        second = new_index();
+        expect_handle(index, KIND_EGRESS, ORDER_EGRESS, 1, 0, egress_word(index, 0, 64, 8'hA5, other_tag, 1'b1), 1'b1,
+                      other_tag);
+        expect_handle(second, KIND_EGRESS, ORDER_EGRESS, 1, 1, egress_word(second, 8, 16, 8'hA5, other_tag, 1'b1),
+                      1'b0, '0);
+        offer_fragment(index, other_key, 0, 64, 1'b1, 0, 0);
+        offer_fragment(second, other_key, 8, 16, 1'b1, 0, 0);
+        wait_quiet(-1, 16);
+        if (!request_seen[index])
+          fail($sformatf("BIST race: no policy request for %08h", directed_handle(index)));
+      end
+    endcase
+
+    // START, then the offer up to S+7. It begins at S+1, because a fragment taken on S itself is
+    // granted before START closes anything.
+    tap_arm_start(MASK_ALL);
+    tap_align_phase(ready_late);
+    tap_release_start(start_edge);
+    verdicts_before = verdicts_accepted;
+    case (variant)
+      0: offer_fragment(index, key, 20, 8, 1'b1, start_edge + 1, start_edge + 7);
+      1: offer_fragment(index, other_key, 0, 64, 1'b1, start_edge + 1, start_edge + 7);
+      default: offer_verdict(index, 1'b1, 8'hA5, start_edge + 1, start_edge + 7);
+    endcase
+
+    wait_run_begun(start_edge + RUN_LIMIT, status);
+    if (status[2:1] == 2'b00) begin
+      fail($sformatf("BIST race: no run within %0d cycles of START (STATUS %08h)", RUN_LIMIT, status));
+      return;
+    end
+
+    // A request that comes out after the run has begun still has its way checked.
+    requested = request_seen[index];
+    if (variant == 1)
+      wait_core(64);
+
+    // what was taken must have had its effect before the run
+    taken = -1;
+    if (variant != 2 && handle_state[index] != STATE_IDLE)
+      taken = int'(accept_cycle[index] - start_edge);
+    if (variant == 2 && verdicts_accepted > verdicts_before)
+      taken = int'(last_verdict_accept - start_edge);
+    label = variant == 0 ? "fragment of a permitted datagram" : variant == 1 ? "first fragment" : "permit verdict";
+    if (taken < 0)
+      $display("BIST race: %s not taken, frag_ready on S+%0d", label, ready_late ? 2 : 1);
+    else
+      $display("BIST race: %s taken at S+%0d, frag_ready on S+%0d", label, taken, ready_late ? 2 : 1);
+    if (taken < 0)
+      return;
+    case (variant)
+      0:
+        if (handle_state[index] != STATE_DONE)
+          fail($sformatf("BIST race: fragment %08h of a permitted datagram, taken %0d cycles after START, had not left on egr_* when STATUS showed the run (%08h)",
+                         directed_handle(index), taken, status));
+      1: begin
+        if (!requested)
+          fail($sformatf("BIST race: first fragment %08h, taken %0d cycles after START, sent no policy request before STATUS showed the run (%08h)",
+                         directed_handle(index), taken, status));
+        if (request_seen[index] && !request_tag[index][12])
+          fail($sformatf("BIST race: first fragment %08h, taken %0d cycles after START, got way 0 of odd set %0d with both ways free, expected way 1",
+                         directed_handle(index), taken, other_set));
+      end
+      default:
+        for (int n = index; n <= second; n++)
+          if (handle_state[n] != STATE_DONE)
+            fail($sformatf("BIST race: permit verdict taken %0d cycles after START, held fragment %08h had not left on egr_* when STATUS showed the run (%08h)",
+                           taken, directed_handle(n), status));
+    endcase
+  endtask
+
+  task automatic bist_race();
+    for (int late = 0; late < 2; late++)
+      for (int variant = 0; variant < 3; variant++)
+        race_case(variant, late[0]);
+  endtask
+
+  // BIST request while a fragment waits for a hold entry
+  task automatic bist_hold_wait();
+    logic [296:0] keys [$];
+    int           firsts [$];
+    int           held [$];
+    bit           permits [$];
+    bit           set_used [256];
+    logic [296:0] key;
+    logic [7:0]   set;
+    logic [12:0]  tag;
+    logic [31:0]  status;
+    logic [7:0]   action;
+    int           unallocated;
+    int           middles;
+    int           count;
+    int           first;
+    int           index;
+    int           chosen;
+    int           waiting;
+    longint       start_edge;
+
+    fork
+      wait_open();
+      tap_start_low();
+    join
+    foreach (set_used[n])
+      set_used[n] = 1'b0;
+
+    // Fill the hold pool, the ACL engine keeping its verdicts. A grant needs an entry in each bank,
+    // and the banks stay within one entry of each other, so a fragment is sent only while two or more
+    // entries will be left for it.
+    read_status(status);
+    unallocated = int'(status[25:16]);
+    while (unallocated > 1) begin
+      do begin
+        key = new_key();
+        set = key_set(key);
+      end while (set_used[set]);
+      set_used[set] = 1'b1;
+      count = keys.size();
+      tag = free_set_tag(set);
+      action = 8'(count + 1);
+      middles = unallocated - 3 > 7 ? 7 : unallocated - 3 < 0 ? 0 : unallocated - 3;
+      first = next_index + 1;
+      for (int n = 0; n <= middles; n++) begin
+        index = new_index();
+        expect_handle(index, count % 5 == 4 ? KIND_FREE : KIND_EGRESS, count % 5 == 4 ? ORDER_FREE : ORDER_EGRESS,
+                      count + 1, n, egress_word(index, n == 0 ? 0 : 7 + n, n == 0 ? 64 : 8, action, tag, 1'b1),
+                      n == 0, tag);
+        offer_fragment(index, key, n == 0 ? 0 : 7 + n, n == 0 ? 64 : 8, 1'b1, 0, 0);
+      end
+      keys.push_back(key);
+      firsts.push_back(first);
+      held.push_back(middles + 1);
+      permits.push_back(count % 5 != 4);
+      wait_quiet(-1, 16);
+      read_status(status);
+      if (int'(status[25:16]) != unallocated - middles - 2)
+        fail($sformatf("BIST hold wait: %0d unallocated hold entries after a datagram of %0d fragments, expected %0d",
+                       status[25:16], middles + 1, unallocated - middles - 2));
+      unallocated = int'(status[25:16]);
+    end
+
+    chosen = -1;
+    foreach (held[n])
+      if (held[n] < 8 && permits[n])
+        chosen = n;
+    if (chosen < 0) begin
+      fail("BIST hold wait: no permitted datagram with fewer than eight held fragments");
+      return;
+    end
+    $display("BIST hold wait: %0d datagrams hold %0d fragments, STATUS %08h", keys.size(), next_index, status);
+
+    // one more fragment of that datagram, taken about 70 cycles before START reaches the core
+    waiting = new_index();
+    expect_handle(waiting, KIND_EGRESS, 0, 0, 0,
+                  egress_word(waiting, 7 + held[chosen], 8, 8'(chosen + 1), free_set_tag(key_set(keys[chosen])), 1'b1),
+                  1'b0, '0);
+    tap_arm_start(MASK_ALL);
+    tap_align_start();
+    offer_fragment(waiting, keys[chosen], 7 + held[chosen], 8, 1'b1, 0, 0);
+    tap_release_start(start_edge);
+    if (handle_state[waiting] != STATE_OUT) begin
+      fail($sformatf("BIST hold wait: fragment %08h was not waiting in the port register when START rose",
+                     directed_handle(waiting)));
+      return;
+    end
+
+    // Verdicts from S+50, back to back in the order of the requests. Verdicts take slots first, so
+    // the waiting fragment gets its slot only after the last one.
+    foreach (firsts[n])
+      offer_verdict(firsts[n], permits[n], 8'(n + 1), start_edge + 50, 0);
+    wait_run_begun(start_edge + RUN_LIMIT, status);
+    if (status[2:1] == 2'b00)
+      abort($sformatf("BIST hold wait: fragment %08h waits for a hold entry and no run began within %0d cycles of START (STATUS %08h, %0d of %0d verdicts taken)",
+                      directed_handle(waiting), RUN_LIMIT, status, verdicts_accepted, verdicts_pushed));
+
+    $display("BIST hold wait: fragment taken at S-%0d, %0d of %0d verdicts taken from S+50, run seen at S+%0d",
+             start_edge - accept_cycle[waiting], verdicts_accepted, verdicts_pushed, cycle - start_edge);
+    for (int n = 1; n <= next_index; n++)
+      if (handle_state[n] != STATE_DONE)
+        fail($sformatf("BIST hold wait: handle %08h had not left when STATUS showed the run (%08h)", directed_handle(n),
+                       status));
+    tap_wait_done(stuck_mask(), "after the run that waited for a hold entry");
+  endtask
+
+  // MBIST_STAT captured while the core clears done and fail
+  // The core clears done and fail together, so a capture without done must show no fail bit.
+  task automatic check_stat_capture(input logic [11:0] seen, input logic [9:0] result, input bit running_allowed,
+                                    input string when);
+    checked_tap++;
+    if (debug)
+      $display("MBIST_STAT capture %03h %s", seen, when);
+    if (seen[10] && (seen[9:0] != result || seen[11]))
+      fail($sformatf("MBIST_STAT captured done with fail bits %03h and running %b %s, the run ended with fail bits %03h",
+                     seen[9:0], seen[11], when, result));
+    else if (!seen[10] && seen[9:0] != 10'd0)
+      fail($sformatf("MBIST_STAT captured fail bits %03h without done %s, the core clears them with done",
+                     seen[9:0], when));
+    else if (!seen[10] && seen[11] && !running_allowed)
+      fail($sformatf("MBIST_STAT captured running %s", when));
+  endtask
+
+  // One capture of MBIST_STAT, which must be selected, from Run-Test/Idle or Update-DR to Update-DR.
+  // With reset_core the core reset falls just after the first edge, so that the core clears done and
+  // fail between the two TCK edges before the capture.
+  task automatic tap_stat_capture(input bit reset_core, output logic [11:0] seen);
+    logic bit_out;
+    tap_step(1'b1, 1'b0, bit_out);
+    if (reset_core)
+      fork
+        core_reset_pulse(10, 1'b0, -1);
+      join_none
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int n = 0; n < 12; n++) begin
+      tap_step(n == 11, 1'b0, bit_out);
+      seen[n] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+  endtask
+
+  task automatic bist_capture();
+    logic [9:0]  result;
+    logic [11:0] seen;
+    logic        bit_out;
+    longint      start_edge;
+    bit          cleared;
+    bit          running_seen;
+    int          captures;
+
+    result = stuck_mask();
+    if (result == '0)
+      fail("bist_capture needs +stuck_macro naming one macro");
+    fork
+      wait_open();
+      tap_start_low();
+    join
+    tap_arm_start(MASK_ALL);
+    tap_release_start(start_edge);
+    tap_wait_done(result, "of the first run");
+
+    // A new rise of START, captured until the next run is done. Selecting MBIST_STAT again takes
+    // ten TCK edges, longer than the TAP needs to see done fall, so even the first capture must
+    // show done low.
+    tap_start_low();
+    tap_arm_start(MASK_ALL);
+    tap_release_start(start_edge);
+    tap_instruction(IR_MBIST_STAT);
+    cleared = 1'b0;
+    running_seen = 1'b0;
+    captures = 0;
+    do begin
+      tap_stat_capture(1'b0, seen);
+      check_stat_capture(seen, result, 1'b1, "after a new rise of START");
+      if (!cleared && seen[10])
+        fail("MBIST_STAT still shows the last run's done after a new rise of START");
+      if (!seen[10])
+        cleared = 1'b1;
+      if (seen[11])
+        running_seen = 1'b1;
+      if (++captures > 100) begin
+        fail("MBIST_STAT shows no done after a new rise of START");
+        break;
+      end
+    end while (!(cleared && seen[10]));
+    if (!running_seen)
+      fail("MBIST_STAT never showed running after a new rise of START");
+
+    // core reset alone, captured on both sides of the clear
+    for (int n = 0; n < 6; n++) begin
+      tap_stat_capture(n == 2, seen);
+      check_stat_capture(seen, result, 1'b0, n < 2 ? "before a core reset" : "across a core reset");
+      if (n < 2 && !seen[10])
+        fail("MBIST_STAT lost done before the core reset");
+      if (n == 5 && seen[10])
+        fail("MBIST_STAT still shows done after a core reset");
+    end
+    tap_step(1'b0, 1'b0, bit_out);
+    wait_open();
+  endtask
+
+  task automatic run_directed();
+    case (test_name)
+      "bist_race": bist_race();
+      "bist_hold_wait": bist_hold_wait();
+      default: bist_capture();
+    endcase
+`ifdef BENCH_WHITEBOX
+    walker_report();
+`endif
+  endtask
+
   // Per-run state
   // A plusarg such as +test=latency,flood runs several tests in turn. Every domain is reset between
   // them and the bench forgets all that it learned, so each test starts as from power-up.
@@ -2012,6 +2623,7 @@ module vru_tb;
     checked_reads = 0;
     checked_tap = 0;
     sweeps_done = 0;
+    next_index = 0;
   endtask
 
   task automatic load_run();
@@ -2075,7 +2687,8 @@ module vru_tb;
     foreach (tests[n]) begin
       test_name = tests[n];
       forget_run();
-      load_run();
+      if (!directed_test(test_name))
+        load_run();
       test_start = cycle;
       if (n == 0)
         power_up();
@@ -2084,7 +2697,10 @@ module vru_tb;
 `ifdef BENCH_WHITEBOX
       walker_forget();
 `endif
-      run_steps();
+      if (directed_test(test_name))
+        run_directed();
+      else
+        run_steps();
       finished = 1'b1;
       $display("checked: %0d fragments, %0d egress, %0d freed, %0d requests, %0d in order, %0d verdicts, %0d register reads, %0d TAP reads, %0d sweeps, %0d core cycles",
                fragments_accepted, checked_egress, checked_free, checked_requests, checked_order, verdicts_accepted,
