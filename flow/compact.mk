@@ -16,7 +16,7 @@ compact_settings = VRU_LAYOUT=compact FLOW_RESULTS=$(COMPACT_RESULTS)
 # drivers of slew violators sized up, failed trim sets tried again in halves, and hold repaired
 # again after the route with a 3 ps margin and the block routed again along its guides after that
 compact_eco_settings = ECO_TCK_SLEW=50 ECO_SLEW_DRIVERS=1 ECO_TRIM_TCK=1 \
-	ECO_TRIM_SPLIT=1 ECO_POST_HOLD_MARGIN=3 ECO_HOLD_ROUTE_FULL=1
+	ECO_TRIM_SPLIT=1 ECO_POST_HOLD_MARGIN=3 ECO_HOLD_ROUTE_FULL=1 ECO_GATE_SLEW=0 ECO_INPUT_BUFFERS=0
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-finish \
 	compact-flow-ci compact-checks compact-early compact-ir-early compact-eco-db compact-eco-check \

@@ -17,17 +17,23 @@ ECO_TRIM_SKEW          ?= 20
 ECO_TRIM_SETUP_MARGIN  ?= 5
 ECO_TRIM_HOLD_MARGIN   ?= 3
 
-# Steps that release 1.0's ECO leaves out (0) and the compact derivative sets (flow/compact.mk):
-# the tck slew limit at SS in ps for splitting tck register nets, sizing up logic drivers of slew
-# violators, the trim of tck and its split of failed swap sets, and hold repair on the routed
-# database with its margin in ps (0: no such step), and a full route after it (1) or only of the
-# nets that it touched (0)
+# Steps beyond release 1.0's ECO: the tck slew limit at SS in ps for splitting tck register nets,
+# sizing up logic drivers of slew violators, the trim of tck and its split of failed swap sets, and
+# hold repair on the routed database with its margin in ps (0: no such step), and a full route
+# after it (1) or only of the nets that it touched (0). The block takes the last three, because
+# its route left 16 scan-enable pins of ICGx5 cells over the slew limit at SS and hold at +3.0 ps
+# at FF (run eco12); the compact derivative sets all of them (flow/compact.mk). Release 1.0
+# (e96b274) ran with none.
 ECO_TCK_SLEW         ?= 0
-ECO_SLEW_DRIVERS     ?= 0
+ECO_SLEW_DRIVERS     ?= 1
 ECO_TRIM_TCK         ?= 0
 ECO_TRIM_SPLIT       ?= 0
-ECO_POST_HOLD_MARGIN ?= 0
-ECO_HOLD_ROUTE_FULL  ?= 0
+ECO_POST_HOLD_MARGIN ?= 5
+ECO_HOLD_ROUTE_FULL  ?= 1
+# In the hold step: the clock slew at SS in ps above which a clock gate takes the ICGx8DC (0: none),
+# and a buffer at each input port that meets logic (1); the block takes both (run eco12)
+ECO_GATE_SLEW        ?= 70
+ECO_INPUT_BUFFERS    ?= 1
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
 	ECO_SOURCE_DIR=$(ECO_SOURCE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -36,7 +42,8 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
 	ECO_TRIM_HOLD_MARGIN=$(ECO_TRIM_HOLD_MARGIN) ECO_TCK_SLEW=$(ECO_TCK_SLEW) \
 	ECO_SLEW_DRIVERS=$(ECO_SLEW_DRIVERS) ECO_TRIM_TCK=$(ECO_TRIM_TCK) \
 	ECO_TRIM_SPLIT=$(ECO_TRIM_SPLIT) ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN) \
-	ECO_HOLD_ROUTE_FULL=$(ECO_HOLD_ROUTE_FULL)
+	ECO_HOLD_ROUTE_FULL=$(ECO_HOLD_ROUTE_FULL) ECO_GATE_SLEW=$(ECO_GATE_SLEW) \
+	ECO_INPUT_BUFFERS=$(ECO_INPUT_BUFFERS)
 
 ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 

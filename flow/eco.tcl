@@ -261,6 +261,64 @@ hold {
   foreach inst [$block getInsts] { dict set cells [$inst getName] [eco_cell $inst] }
   set net_pins [eco_net_pins $block]
 
+  # clock gates over the clock slew limit
+  # On the block's route the gates of the policy entries' data bits drove 22 registers each at up
+  # to 81.9 ps of clock slew at SS, 65.3 ps at TT against 60 (run eco12); the ECO has no TT view,
+  # and TT read 0.73 to 0.80 of SS on those nets. A gate whose register clock pins exceed
+  # ECO_GATE_SLEW ps at SS takes the ICGx8DC of its flavour, before the hold repair below.
+  if {$::env(ECO_GATE_SLEW) > 0} {
+    set swapped 0
+    foreach cell [get_cells -hierarchical *] {
+      set master [get_property $cell ref_name]
+      if {![regexp {^ICGx5_ASAP7_75t_(.*)$} $master -> flavour]} continue
+      set worst 0
+      set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      foreach pin [get_pins -of_objects $gated -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+      }
+      if {$worst <= $::env(ECO_GATE_SLEW)} continue
+      set inst [sta::sta_to_db_inst $cell]
+      $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$flavour]
+      puts "ECO: [get_full_name $cell] to ICGx8DC_ASAP7_75t_$flavour, clock slew [format %.1f $worst] ps at SS"
+      incr swapped
+    }
+    puts "ECO: $swapped clock gates over $::env(ECO_GATE_SLEW) ps of clock slew"
+  }
+
+  # input ports that meet logic
+  # Scan stitching joins each scan_in port to the first flop of its chain, and the flow's hold
+  # repair happened to buffer all but scan_in[7] on the block's route (run eco12). Sign-off wants a
+  # buffer or pad at every port, so a port with a load other than a buffer gets a BUFx2 next to it.
+  if {$::env(ECO_INPUT_BUFFERS)} {
+    set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set input_buffers 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      set net [$bterm getNet]
+      if {$net eq "NULL"} continue
+      set logic {}
+      foreach term [$net getITerms] {
+        if {![string match BUF* [[[$term getInst] getMaster] getName]]} { lappend logic $term }
+      }
+      if {![llength $logic]} continue
+      set cell [odb::dbInst_create $block $port_master eco_input_buffer_$input_buffers]
+      set inner [odb::dbNet_create $block eco_input_net_$input_buffers]
+      foreach term $logic {
+        $term disconnect
+        $term connect $inner
+      }
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $inner
+      lassign [[[lindex $logic 0] getInst] getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      puts "ECO: [$bterm getName] met [llength $logic] loads other than buffers; [$cell getName] now drives them"
+      incr input_buffers
+    }
+    puts "ECO: $input_buffers input port buffers added"
+  }
+
   eco_hold_cells 1
   repair_timing -hold -hold_margin $::env(ECO_POST_HOLD_MARGIN) -verbose
   eco_hold_cells 0
