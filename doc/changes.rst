@@ -1,3 +1,36 @@
+Changes after release 1.1
+=========================
+
+Four faults of release 1.1's RTL and one constraint are mended in a new layout of the same outline, built by a fresh
+run of the flow and the ECO from the RTL. The ports, registers and identifiers do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - item
+     - release 1.1
+     - now
+   * - BIST request
+     - a fragment or verdict taken in the cycles after the request could be lost or processed during the run, and a
+       fragment waiting for a hold entry could keep the run from starting
+     - ``frag_ready`` closes at once, and ``acl_vd_ready`` and the age walk stay open until the fragment register is
+       empty. Every transfer taken is processed before the run (interface specification, Memory BIST and the TAP)
+   * - completion
+     - compared the unsaturated count with the total, so a denied datagram whose count saturates could be freed below
+       its total
+     - compares the saturated count (interface specification, Datagram rules)
+   * - ``MBIST_STAT``
+     - a capture could show done with fail bits cleared by a core reset or a new ``START``
+     - every capture shows done with the run's fail bits, or not done with none
+   * - macro derate
+     - on the macros' clock-to-output only
+     - also on their setup and hold checks, 55 ps each (specification, Sizes and margins)
+   * - layout
+     - release 1.0's routed database with the walker slot's ECO
+     - a new run of the flow and the ECO on the same outline, so the LEF obstructions, timing models and scan order
+       are new
+
 Changes in release 1.1
 ======================
 
