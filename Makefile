@@ -64,7 +64,7 @@ SIM_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
 # and the simulation shifts through the netlist in this order
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: scan-sim xcheck visit-bound visit-storm queue-fault ir-report targets own-checks
+.PHONY: scan-sim xcheck visit-bound visit-storm queue-fault ir-report targets own-checks macro-slack
 
 scan-sim:
 	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_CHAINS)
@@ -144,3 +144,19 @@ own-checks:
 
 clean:
 	rm -rf build/*
+
+# worst setup (SS) and hold (FF) slack at the macros' input pins in every mode, on the ECO database
+# with the flow's extraction and the SDC's derates; a report, not a check
+MACRO_SLACK_OUT ?= build/macro_slack
+
+macro-slack:
+	mkdir -p $(MACRO_SLACK_OUT)
+	@status=0; \
+	for mode in func shift capture bist; do for corner in slow fast; do \
+	  VRU_MODE=$$mode VRU_CORNER=$$corner VRU_ODB=$(SIGNOFF_RESULTS)/6_final.odb VRU_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
+	    VRU_SDC_DIR=$(CURDIR)/sdc openroad -no_init -exit -threads 2 scripts/macro_slack.tcl \
+	    > $(MACRO_SLACK_OUT)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	for log in $(MACRO_SLACK_OUT)/*.log; do grep -h '^MACRO' $$log || { echo "MACRO FAIL no figure in $$log"; status=1; }; \
+	  grep -q '^MACRO FAIL' $$log && status=1; done; \
+	exit $$status
