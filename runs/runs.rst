@@ -42,6 +42,8 @@ croute2   fe6fe55   GDS                   +28.0      0           +10.0 ps, HB4xp
 cgk1      fe6fe55+  global route (trial)  +2.8       0           +10.0 ps               0          -     70.09% placed         compact_route2.rst
 ceco3     f797e56   GDS (ECO variant)     +11.4      0           +4.3 ps (FF)           -          0     70.4% placed          compact_route2.rst
 ctrim1    f797e56+  trim (trial)          +11.4      0           +3.1 ps (FF)           -          -     -                     compact_route2.rst
+route8    b8b8590   GDS                   +1.45      0           -10.58 ps (FF)         0          0     18,230 um2 synth      repair1.rst
+eco12     557b33f   GDS (ECO variant)     +11.1      0           +6.0 ps (FF)           -          0     19,944 um2, 57.3%     repair1.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
@@ -53,6 +55,9 @@ e59e4c3, route5 from synthesis; eco5 sourced ``flow/eco_slew.tcl``, committed wi
 setup before repair; route5's figures are sign-off's (run signoff3) and eco5's those of its repair step. WNS and TNS
 from route1 on are with propagated clocks after the tree's repair or after global route, hold is the flow's own repair;
 route4's figures are sign-off's (run signoff1), with DRC as the router's markers.
+
+route8 and eco12 are the repaired RTL on release 1.0's outline. eco12's figures are sign-off's (run signoff11); its
+repair, route and trim ran the ECO settings of release 1.0, and its hold step the settings of 557b33f (``repair1.rst``).
 
 crebuild1 is compact1's flow run again on a new machine through global route; croute2's flow is that of fe6fe55 and
 cgk1 added ``GPL_KEEP_OVERFLOW=0`` on the command line (not committed). ceco3 ran step by step with the ECO scripts as
@@ -272,4 +277,18 @@ cown2       f797e56   make compact-own-checks on ceco3: scan shift,   compact_ro
                       reset checks, white-box loads and queue check
                       pass; core_clk skew 25.3 ps (SS), placed 70.4%
                       fail
+mut12       f711c30   make mutants, 4 threads: coverage 919/919       repair1.rst
+                      lines and 499/499 branches, mutants 28/30 and
+                      19/20
+signoff11   8e8bb06   signoff run --record on eco12, 8 threads:       repair1.rst
+                      SIGNOFF PASS vru, 28 passed; setup +11.12 ps,
+                      hold +6.01 ps, 66.83 mW
+bist11      8e8bb06   signoff run --only power,ir with BIST on all    repair1.rst
+                      ten macros, on eco12: 61.90 mW, drop 0.96%
+own11       8e8bb06   make own-checks on eco12: every check passes;   repair1.rst
+                      core_clk skew 20.1 (SS) and 23.2 ps (FF)
+macro12     8e8bb06+  make macro-slack on eco12: macro inputs setup   repair1.rst
+                      +18.10 ps (SS), hold +13.55 ps (FF)
+ci26        8e8bb06   make ci on a clean clone, lock compared: pass,  this table
+                      12.4 minutes
 =========== ========= =============================================== =========================

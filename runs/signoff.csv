@@ -1,19 +1,31 @@
 name,figure,value
+vru,bench_flood_frag_cycles,2.098
+vru,bench_flood_hammer_frag_cycles,2.546
+vru,bench_flood_hammer_wait_cycles,8
+vru,bench_flood_wait_cycles,8
+vru,bench_hammer_frag_cycles,2.126
+vru,bench_hammer_wait_cycles,8
 vru,bench_latency_cycles,6
+vru,bench_pause_stream_frag_cycles,2.538
+vru,bench_pause_stream_wait_cycles,8
 vru,bench_slot_cycles,1.999
-vru,cell_area_um2,7178.05
+vru,bench_stale_hammer_frag_cycles,2.176
+vru,bench_stale_hammer_wait_cycles,10
+vru,bench_stale_tick_frag_cycles,3.188
+vru,bench_stale_tick_wait_cycles,1032
+vru,cell_area_um2,7336.26
 vru,core_area_um2,35055.7
 vru,die_area_um2,35932.6
 vru,excepted_endpoints,832
 vru,exceptions,17
-vru,hold_slack_ns,0.002683
+vru,hold_slack_ns,0.006009
 vru,max_delays_ns,10.833
 vru,period_ns,0.833
-vru,power_mw,66.1968
-vru,setup_slack_ns,0.011687
-vru,synth_cells,46063
-vru,timed_endpoints,69302
-vru,wire_length_um,461401
+vru,power_mw,66.8341
+vru,setup_slack_ns,0.011118
+vru,synth_cells,46601
+vru,timed_endpoints,69491
+vru,wire_length_um,466935
 vru-compact,bench_flood_frag_cycles,2.098
 vru-compact,bench_flood_hammer_frag_cycles,2.546
 vru-compact,bench_flood_hammer_wait_cycles,8
