@@ -154,5 +154,11 @@ power, workload and BIST                    66.2 and 61.3 mW     66.83 and 61.90
 static drop, workload (VDD, VSS)            0.71%, 0.81%         0.71%, 1.01%
 =========================================== ==================== =========================================
 
-Not run on this layout: ``make signoff`` from a clean checkout (the layout was built step by step as above), and
-``signoff run --release``.
+``make handoff`` on eco12 (handoff12) writes every view and passes every LEF and model check, with no model port check
+more than 2 ps from flat timing (``handoff12_summary.txt``). The views are new, since the layout is new: the LEF has
+release 1.0's outline and pins but its own obstructions, and the models and scan order are this layout's.
+
+``signoff run --release`` on the same build (release13, commit e73f5ca, lock compared) gives SIGNOFF PASS vru, 29
+passed, with the record check within 2% of signoff11's figures (``release13_summary.txt``).
+
+Not run on this layout: ``make signoff`` from a clean checkout (the layout was built step by step as above).

@@ -291,4 +291,10 @@ macro12     8e8bb06+  make macro-slack on eco12: macro inputs setup   repair1.rs
                       +18.10 ps (SS), hold +13.55 ps (FF)
 ci26        8e8bb06   make ci on a clean clone, lock compared: pass,  this table
                       12.4 minutes
+handoff12   8e8bb06   make handoff on eco12: every view written,      repair1.rst
+                      every check passed
+release13   e73f5ca   signoff run --release on eco12, 6 threads:      repair1.rst
+                      SIGNOFF PASS vru, 29 passed, record check
+ci27        e73f5ca   make ci on a clean clone, lock compared: pass,  this table
+                      11.7 minutes
 =========== ========= =============================================== =========================
