@@ -10,7 +10,7 @@ Tests before and after
 ----------------------
 
 Each test was run on the RTL before its repair, with the new bench and step files copied into a scratch checkout,
-and on the repaired RTL (``tb/run_bench.sh``, Verilator, all twelve runs).
+and on the repaired RTL (``tb/run_bench.sh``, Verilator, all twelve runs; run fixtest1).
 
 ============================ ======================================== ========================================= ===========
 test (run)                   before the repair                        message                                   after
@@ -56,8 +56,8 @@ Function checks on the repaired RTL (mut12)
 and branches 499 of 499 are covered (one exclusion, as before). Mutants 93.3% over all modules and 95% in control
 logic, with three survivors (``ctx_pipe`` lines 688, 547 and 199, argued in ``tb/README.rst`` where they recur).
 ``make visit-bound`` passes every white-box load (largest gaps 952, 751, 954 and 948 cycles under flood, hammer, both
-and pause then stream), ``make queue-fault`` catches the room fault, and ``make visit-storm`` still misses by one and
-two cycles (1,025 and 1,026), as in release 1.1.
+and pause then stream), ``make queue-fault`` catches the room fault, and ``make visit-storm`` (run storm12, on b8b8590) still misses by one
+and two cycles (1,025 and 1,026), as in release 1.1.
 
 Weaknesses seen and not mended
 ------------------------------

@@ -277,6 +277,11 @@ cown2       f797e56   make compact-own-checks on ceco3: scan shift,   compact_ro
                       reset checks, white-box loads and queue check
                       pass; core_clk skew 25.3 ps (SS), placed 70.4%
                       fail
+fixtest1    f711c30   tb/run_bench.sh, the new tests on the RTL of     repair1.rst
+                      f0ffc66 and 7893dfd: each fails; on b8b8590
+                      all twelve runs pass
+storm12     b8b8590   make visit-storm: 1,025 and 1,026 cycles         signoff/pending
+                      against 1,024 (E8, open)
 mut12       f711c30   make mutants, 4 threads: coverage 919/919       repair1.rst
                       lines and 499/499 branches, mutants 28/30 and
                       19/20

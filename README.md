@@ -42,7 +42,7 @@ clock insertion, power and drop are marked so.
 | throughput, `bench_slot_cycles` | at most 2.0 | 1.999 | 8e8bb06, signoff11 | met |
 | latency, `bench_latency_cycles` | at most 8 cycles | 6 | 8e8bb06, signoff11 | met |
 | testbench runs on the RTL | all pass | 12 of 12, with the attack loads and the new BIST and completion tests chained in | 8e8bb06, signoff11 | met |
-| tests of the repairs | each fails before its repair and passes after | `bist_race`, `bist_hold_wait`, `coverage_rules` and `bist_capture` fail on f0ffc66 (and `bist_capture` on 7893dfd) and pass on b8b8590 | f711c30 and dcc1501 (`runs/repair1.rst`) | met |
+| tests of the repairs | each fails before its repair and passes after | `bist_race`, `bist_hold_wait`, `coverage_rules` and `bist_capture` fail on f0ffc66 (and `bist_capture` on 7893dfd) and pass on b8b8590 | f711c30 and dcc1501, fixtest1 (`runs/repair1.rst`) | met |
 | testbench runs on both netlists (`gatesim`) | all pass | 24 of 24 | 8e8bb06, signoff11 | met |
 | coverage of lines and branches | 90% | 100% and 100% (919 lines, 499 branches; one exclusion, with its reason) | 8e8bb06, signoff11 | met |
 | mutants, all modules and control logic | 85% and 70% | 93.3% and 95% | 8e8bb06, signoff11 | met |
@@ -65,7 +65,7 @@ clock insertion, power and drop are marked so.
 | scan shift through every chain, final netlist | pass | pass, 16 chains, 6,807 scan flops | 8e8bb06, own11 (`make scan-sim`) | met |
 | no unknown control output after reset (Icarus) | pass | pass on the final netlist and the RTL | 8e8bb06, own11 (`make xcheck`) | met |
 | age walker visit bound (white-box bench) | 1,024 cycles | 195 cycles in the minimum-fragment workload; 952, 751, 954 and 948 under flood, hammer, both, and pause then stream (`make visit-bound`) | 8e8bb06, own11 | met |
-| visit bound, whole table stale at one tick | 1,024 cycles | 1,025 and 1,026 (`make visit-storm`) | 8e8bb06 | missed, open (design review E8) |
+| visit bound, whole table stale at one tick | 1,024 cycles | 1,025 and 1,026 (`make visit-storm`) | b8b8590, storm12 | missed, open (design review E8) |
 | power, heavier workload (estimate) | estimate about 50 mW | 66.83 mW minimum-fragment workload, 61.90 mW BIST | 8e8bb06, signoff11 and bist11 | reported |
 | static IR drop at the simulated power (estimate) | at most 2.4% | 0.71% VDD, 1.01% VSS (workload); 0.69%, 0.96% (BIST) | 8e8bb06, signoff11 and bist11 (`make ir-report`) | met |
 | routing, DRC, LVS, antennas | clean | 0 router markers; DRC and LVS pass; no antenna rules in the kit | 8e8bb06, signoff11 | met |
