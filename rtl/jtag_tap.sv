@@ -1,8 +1,8 @@
 // IEEE 1149.1 TAP with a 4-bit instruction register, IDCODE, BYPASS and the memory BIST
 // control and status registers. All data registers share one 32-bit shift register, and tdi
 // enters at the top bit of the selected register. Done and running come from the core clock
-// through synchronizers, and the fail bits are taken once, at the rise of the synchronized done,
-// because the core holds them stable from before done rises.
+// through synchronizers. The fail bits are sampled once, at the rise of the synchronized done,
+// and shown with done only after done has been seen high again at the core after the sample.
 module jtag_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -50,6 +50,7 @@ module jtag_tap (
   logic [31:0] dr_shifted;
   logic        done_sync;
   logic        running_sync;
+  logic [1:0]  done_count;
   logic        done_held;
   logic [9:0]  fail_held;
 
@@ -118,21 +119,29 @@ module jtag_tap (
     .q     (running_sync)
   );
 
-  // The fail bits are loaded once, at the TCK edge after the synchronized done rises, when the
-  // core has held them stable since before done rose, and cleared on the edge where done_held
-  // falls. The core clears fail together with done, so the status shows either the done and fail
-  // bits of the run that ended or not done with no fail bit, never fail bits taken as they change.
+  // Status held for capture
+  // A core reset or a new START clears done and the fail bits together, at any time. The fail
+  // bits are sampled at the first edge with the synchronized done high, and done is shown only
+  // after three more edges with it high, the last of which saw the core's done one edge after the
+  // sample. The core had therefore not yet cleared the bits when they were taken. Until then, and
+  // from the edge where the synchronized done falls, the capture shows no fail bit.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      done_count <= '0;
+      done_held <= 1'b0;
+      fail_held <= '0;
+    end else if (!done_sync) begin
+      done_count <= '0;
       done_held <= 1'b0;
       fail_held <= '0;
     end else begin
-      done_held <= done_sync;
-      if (done_sync && !done_held) begin
+      if (done_count == 2'd0) begin
         fail_held <= mbist_fail;
-      end else if (!done_sync) begin
-        fail_held <= '0;
       end
+      if (done_count != 2'd3) begin
+        done_count <= done_count + 2'd1;
+      end
+      done_held <= (done_count == 2'd3);
     end
   end
 
@@ -141,7 +150,7 @@ module jtag_tap (
     case (ir)
       IR_IDCODE:     dr_capture = IDCODE_VALUE;
       IR_MBIST_CTRL: dr_capture = {21'b0, mbist_start, mbist_mask};
-      IR_MBIST_STAT: dr_capture = {20'b0, running_sync, done_held, fail_held};
+      IR_MBIST_STAT: dr_capture = {20'b0, running_sync, done_held, fail_held & {10{done_held}}};
       default:       dr_capture = 32'b0;
     endcase
   end

@@ -97,8 +97,9 @@ set_false_path -hold -from [get_ports trst_n]
 # The BIST start level passes a two-flop synchronizer, and the mask is held stable while the
 # synchronized start rises, so both are bounded to one core period.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
-# The done and running flags pass two-flop synchronizers, and the fail bits are held stable
-# while the synchronized done is high, so all are bounded to one core period.
+# The done and running flags pass two-flop synchronizers, and the fail bits are shown only
+# after the synchronized done has stayed high past their sample, so all are bounded to one
+# core period.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 # A synchronizer's first stage takes its input at any time, so the crossings have no hold check.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

@@ -131,7 +131,7 @@ reason = "the mask is written before the start request and is taken only when th
 scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_tap.fail_held"]
-reason = "the fail flags stop changing before done rises and are captured only when the synchronized done is set"
+reason = "the fail flags are sampled at the first tck edge with the synchronized done high and are shown only after that done has stayed high for three more edges, the last of which saw the core still done after the sample"
 
 # power
 # The specification's estimate is a macro's whole power. The fakeram Liberty gives every macro
