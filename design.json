@@ -44,7 +44,7 @@
       "+test=workload",
       "+test=latency,flood,hammer,flood_hammer,pause_stream,stale_tick,stale_hammer",
       "+test=bist_all",
-      "+test=bist_stuck,bist_capture +stuck_macro=u_state_1",
+      "+test=bist_stuck,bist_capture,bist_reset_capture +stuck_macro=u_state_1",
       "+test=resets",
       "+test=verdicts",
       "+test=backpressure",

@@ -1960,8 +1960,8 @@ module vru_tb;
   endtask
 
   // Directed BIST tests
-  // These three build their stimulus here instead of reading tests/cases, because each is timed
-  // against S, the core edge at which START leaves its two-flop synchronizer.
+  // These build their stimulus here instead of reading tests/cases, because each is timed against
+  // S, the core edge at which START leaves its two-flop synchronizer, or against the end of a run.
   localparam logic [11:0]  ADDR_STATUS = 12'h004;
   localparam logic [3:0]   IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0]   IR_MBIST_STAT = 4'b1001;
@@ -1974,7 +1974,8 @@ module vru_tb;
   int next_datagram = 0;
 
   function automatic bit directed_test(input string name);
-    return name == "bist_race" || name == "bist_hold_wait" || name == "bist_capture";
+    return name == "bist_race" || name == "bist_hold_wait" || name == "bist_capture"
+           || name == "bist_reset_capture";
   endfunction
 
   function automatic logic [31:0] directed_handle(input int index);
@@ -2544,10 +2545,128 @@ module vru_tb;
     wait_open();
   endtask
 
+  // Core reset just after a run ends
+  // D is the first core cycle in which a STATUS read returns done. The core reset and the TAP's exit
+  // from Run-Test/Idle are both placed from D. Most runs put the reset within three TCK periods of D,
+  // while the TAP is still taking done and the fail bits, and the rest go on to about eight, so that
+  // a TAP that needs longer to show done is also captured with done before the reset.
+  // Every capture comes at least three TCK periods after D, so none may show running.
+  localparam int RESET_CLOSE_RUNS = 42;
+  localparam int RESET_CLOSE_MAX = 72;
+  localparam int RESET_LATE_RUNS = 14;
+  localparam int RESET_LATE_STEP = 9;
+  localparam int RESET_IDLE_STEPS = 7;
+
+  task automatic bist_reset_capture();
+    logic [9:0]  result;
+    logic [11:0] seen;
+    logic [11:0] settled;
+    logic [31:0] status;
+    logic        bit_out;
+    longint      start_edge;
+    longint      done_cycle;
+    longint      capture_cycle;
+    longint      reset_offset;
+    longint      offset_low;
+    longint      offset_high;
+    int          offset;
+    int          idle;
+    int          shown_done;
+    int          shown_clear;
+    int          shown_other;
+    string       when;
+
+    result = stuck_mask();
+    if (result == '0)
+      fail("bist_reset_capture needs +stuck_macro naming one macro");
+    offset_low = 0;
+    offset_high = 0;
+    shown_done = 0;
+    shown_clear = 0;
+    shown_other = 0;
+
+    for (int run = 0; run < RESET_CLOSE_RUNS + RESET_LATE_RUNS; run++) begin
+      if (run < RESET_CLOSE_RUNS)
+        offset = run * RESET_CLOSE_MAX / (RESET_CLOSE_RUNS - 1);
+      else
+        offset = RESET_CLOSE_MAX + (run - RESET_CLOSE_RUNS + 1) * RESET_LATE_STEP;
+      idle = run % RESET_IDLE_STEPS;
+
+      // START 0 during the sweep, then START 1
+      fork
+        wait_open();
+        tap_start_low();
+      join
+      tap_arm_start(MASK_ALL);
+      tap_release_start(start_edge);
+      tap_instruction(IR_MBIST_STAT);
+
+      // STATUS polled back to back while the TAP waits in Run-Test/Idle
+      done_cycle = -1;
+      fork
+        begin
+          do
+            read_status(status);
+          while (!status[2] && cycle < start_edge + RUN_LIMIT);
+          if (!status[2])
+            fail($sformatf("BIST reset capture run %0d: STATUS shows no done %0d cycles after S (%08h)", run,
+                           RUN_LIMIT, status));
+          done_cycle = cycle;
+          while (cycle < done_cycle + longint'(offset))
+            @(core_after);
+          core_reset_pulse(3, 1'b0, -1);
+        end
+        begin
+          while (done_cycle < 0)
+            tap_step(1'b0, 1'b0, bit_out);
+          tap_idle(idle);
+          tap_step(1'b1, 1'b0, bit_out);
+          tap_step(1'b0, 1'b0, bit_out);
+          tap_step(1'b0, 1'b0, bit_out);
+          capture_cycle = cycle;
+          for (int n = 0; n < 12; n++) begin
+            tap_step(n == 11, 1'b0, bit_out);
+            seen[n] = bit_out;
+          end
+          tap_step(1'b1, 1'b0, bit_out);
+          tap_stat_capture(1'b0, settled);
+          tap_step(1'b0, 1'b0, bit_out);
+        end
+      join
+
+      // legal states only
+      reset_offset = core_reset_fall - done_cycle;
+      when = $sformatf("in run %0d, core reset at D+%0d, captured at D+%0d, %0d idle TCK periods after D", run,
+                       reset_offset, capture_cycle - done_cycle, idle);
+      if (debug)
+        $display("BIST reset capture: MBIST_STAT %03h %s", seen, when);
+      check_stat_capture(seen, result, 1'b0, when);
+      if (seen[10] && !seen[11] && seen[9:0] == result)
+        shown_done++;
+      else if (seen == 12'h000)
+        shown_clear++;
+      else
+        shown_other++;
+      check_stat_capture(settled, result, 1'b0, {"16 TCK periods later, ", when});
+      if (settled[10])
+        fail($sformatf("MBIST_STAT still shows done 16 TCK periods after the capture %s", when));
+      if (run == 0 || reset_offset < offset_low)
+        offset_low = reset_offset;
+      if (run == 0 || reset_offset > offset_high)
+        offset_high = reset_offset;
+    end
+    wait_open();
+
+    $display("BIST reset capture: %0d runs, core reset at D+%0d to D+%0d, 0 to %0d idle TCK periods after D: %0d done with fail bits %03h, %0d clear, %0d other",
+             RESET_CLOSE_RUNS + RESET_LATE_RUNS, offset_low, offset_high, RESET_IDLE_STEPS - 1, shown_done, result,
+             shown_clear, shown_other);
+  endtask
+
   task automatic run_directed();
     case (test_name)
       "bist_race": bist_race();
       "bist_hold_wait": bist_hold_wait();
+      "bist_reset_capture": bist_reset_capture();
       default: bist_capture();
     endcase
 `ifdef BENCH_WHITEBOX
