@@ -22,7 +22,8 @@ run of the flow and the ECO from the RTL. The ports, registers and identifiers d
      - compares the saturated count (interface specification, Datagram rules)
    * - ``MBIST_STAT``
      - a capture could show done with fail bits cleared by a core reset or a new ``START``
-     - every capture shows done with the run's fail bits, or not done with none
+     - every capture shows done with the run's fail bits, or not done with none. Done appears six ``tck`` edges after
+       it rises in the core (three in release 1.1), or one more when the synchronizer misses the first edge
    * - macro derate
      - on the macros' clock-to-output only
      - also on their setup and hold checks, 55 ps each (specification, Sizes and margins)

@@ -239,10 +239,6 @@ boundary-scan register, and every unused instruction selects ``BYPASS``. A BIST 
 (interface specification, section Memory BIST and the TAP), and a core reset is needed afterwards to reopen the inputs.
 The chains, the TAP and the BIST procedure are described for the test team in the test notes.
 
-One limit of the status read is known. If a core reset or a new rise of ``START`` comes within three ``tck`` periods
-of done rising, before the TAP has taken the fail bits, a capture may show done with fail bits that were taken while
-they changed. Software that clears the core only after it has read done through the TAP is not exposed to this.
-
 Timing margins and models
 -------------------------
 

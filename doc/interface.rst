@@ -596,9 +596,13 @@ of ``START`` or a core reset. A fall of ``START``, or a TAP reset, aborts a run 
 After the run has ended, either one leaves done and the fail bits as they are. After a run, complete or aborted,
 ``frag_ready`` stays low until the next core reset, and the memory contents are lost.
 
-Done and running reach the TAP through synchronizers. The TAP takes the fail bits once, at the rise of its synchronized
-done, and clears them when that done falls, so every capture of ``MBIST_STAT`` shows a state that the core had (done
-with the fail bits of the run, or not done with no fail bit).
+Done and running reach the TAP through two-flop synchronizers. The TAP samples the fail bits at the first ``tck`` edge
+with its synchronized done high, and shows done and those bits only after the synchronized done has stayed high for
+three more edges, which proves that the core still had done one edge after the sample. Done therefore appears in
+``MBIST_STAT`` at the sixth ``tck`` edge after it rises in the core, or at the seventh when the first flop of the
+synchronizer misses it. On the edge where the synchronized done is low, the TAP clears done and the fail bits. Every
+capture of ``MBIST_STAT`` shows a state that the core had (done with the fail bits of the run, or not done with no fail
+bit), also when a core reset or a new rise of ``START`` comes close after done.
 
 Test
 ----

@@ -1188,8 +1188,9 @@ frozen outline.
 The walker slot (see Aging) followed for design review I5, first as release 1.1's functional ECO and then in the RTL
 itself (commit f0ffc66). Commit 7893dfd then mended four faults that failing tests showed: a BIST request now waits
 until both ready outputs have fallen and keeps the verdict port and the age walk open while the fragment register holds
-a fragment, completion compares the saturated count, and the TAP takes the fail bits once at the rise of done. The
-flow's synthesis of that commit has 46,380 cells, 6,898 of them flops, and 18,230 um\ :sup:`2`.
+a fragment, completion compares the saturated count, and the TAP takes the fail bits once at the rise of done. Commit
+1ad1b9c made the TAP show done and the fail bits only after the synchronized done has stayed high past their sample. The
+flow's synthesis of that commit has 46,531 cells, 6,900 of them flops, and 18,239 um\ :sup:`2`.
 
 The outline follows from the synthesized netlist of commit f2e0c09 at 52% utilization and 3:2, and is fixed from now on.
 The flow takes it as an explicit die and core area, and the floorplan check holds the flow to it.

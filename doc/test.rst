@@ -251,8 +251,10 @@ the interface specification, section Memory BIST and the TAP, describes. The run
 the 256 words of a macro, all masked macros at once, so it takes at least 2,560 core cycles (2.1 us, about 107 ``tck``
 cycles) from then. Done stays set until the next rise of ``START`` or a core reset. A fall of ``START`` (step 3
 repeated), or a TAP reset, aborts a run in progress and clears running and done. After the run has ended, either one
-leaves done and the fail bits as they are. A TAP reset by ``trst_n`` clears the TAP's copies of them, but the TAP takes
-them from the core again on the next ``tck`` edge, so a capture after the reset shows the result of the run.
+leaves done and the fail bits as they are. Done reaches ``MBIST_STAT`` six or seven ``tck`` edges after it rises in the
+core. A TAP reset by ``trst_n`` clears the TAP's copies of done and the fail bits. The TAP samples the fail bits again
+on the first ``tck`` edge after the reset and shows them with done from the fourth, so a capture after that shows the
+result of the run.
 
 The testbench also runs BIST with one data bit held stuck in the model of a macro named by a plusarg, and checks that
 the fail bits name exactly that macro.
