@@ -13,19 +13,19 @@ vru,bench_stale_hammer_frag_cycles,2.176
 vru,bench_stale_hammer_wait_cycles,10
 vru,bench_stale_tick_frag_cycles,3.188
 vru,bench_stale_tick_wait_cycles,1032
-vru,cell_area_um2,7336.26
+vru,cell_area_um2,7314.47
 vru,core_area_um2,35055.7
 vru,die_area_um2,35932.6
-vru,excepted_endpoints,832
+vru,excepted_endpoints,848
 vru,exceptions,17
-vru,hold_slack_ns,0.006009
+vru,hold_slack_ns,0.005018
 vru,max_delays_ns,10.833
 vru,period_ns,0.833
-vru,power_mw,66.8341
-vru,setup_slack_ns,0.011118
-vru,synth_cells,46601
-vru,timed_endpoints,69491
-vru,wire_length_um,466935
+vru,power_mw,66.5307
+vru,setup_slack_ns,0.014011
+vru,synth_cells,46521
+vru,timed_endpoints,69507
+vru,wire_length_um,467371
 vru-compact,bench_flood_frag_cycles,2.098
 vru-compact,bench_flood_hammer_frag_cycles,2.546
 vru-compact,bench_flood_hammer_wait_cycles,8
