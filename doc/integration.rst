@@ -161,9 +161,9 @@ offset or pad size needs the block's drop run again.
 Drops in a hierarchy add, so the chip's static drop budget is shared between the levels. The block takes its own
 signed-off figure, and the package, the bumps and the top's grid get the chip budget less that figure, on each rail and
 at the same power. The block's limit is 2.4% of the supply at the simulated power of its heavier workload, which is 3%
-at 1.25 times that power (specification, section IR drop). Run signoff11 measured 0.71% on VDD and 1.01% on VSS
-at 66.83 mW in the minimum-fragment workload on the ECO database of run eco12, and the BIST run on the same database
-0.69% and 0.96% at 61.90 mW (runs/repair1.rst). The block therefore takes 1.01% of the supply, and leaves the rest of
+at 1.25 times that power (specification, section IR drop). Run signoff13 measured 0.84% on VDD and 0.69% on VSS at 66.53
+mW in the minimum-fragment workload on the ECO database of run eco13, and the BIST run on the same database (bist12)
+0.80% and 0.66% at 61.61 mW (runs/repair2.rst). The block therefore takes 0.84% of the supply, and leaves the rest of
 the chip budget to the top.
 
 Clocks
@@ -179,10 +179,10 @@ The block's port budgets count from the clock at its registers, taken at the reg
 SDC of each mode in the hand-off refers every port delay to that register's clock pin. The top must therefore balance
 its clock arrival at the block's ports to the block's mean register latency, so that the ports are reached that much
 ahead of the top's own registers at the other end of each port. It must not balance to a placement-time estimate. On the
-ECO database of run eco12, sign-off measured a mean register latency of 374.9 ps for core_clk and 389.1 ps for
-ctrl_clk at SS, and 237.5 ps and 233.6 ps at FF (run signoff11). The timing models are
-written with the routed block's own propagated clock trees and a source latency of 0, so their arcs start at the clock
-ports and the top brings its own arrival there.
+ECO database of run eco13, sign-off measured a mean register latency of 372.0 ps for core_clk and 355.5 ps for ctrl_clk
+at SS, and 238.1 ps and 215.4 ps at FF (run signoff13). The timing models are written with the routed block's own
+propagated clock trees and a source latency of 0, so their arcs start at the clock ports and the top brings its own
+arrival there.
 
 In scan shift the clock generator must bypass its divider and drive the 10 ns scan clock on both ``core_clk`` and
 ``ctrl_clk``. The shift constraints define ctrl_clk as a clock of its own at that period. A chain that passes from one
@@ -269,7 +269,7 @@ margins). They cover the paths inside the block, and the top does not add them a
    * - ctrl_clk source latency
      - 10 ps early and late
 
-The hand-off check (``make handoff`` on the ECO database of run eco12, run handoff12) timed every port through each
+The hand-off check (``make handoff`` on the ECO database of run eco13, run handoff13) timed every port through each
 model and through the flat routed block, in every mode at SS and FF, and no port check differed by more than 2 ps. It compares without derates, and the
 models carry none. On the database of run route4 the same comparison with the sign-off derates on both sides found the
 models' input checks up to 46.5 ps optimistic for setup and 25.3 ps for hold at SS (26.4 and 18.7 ps at FF), and

@@ -45,7 +45,7 @@ before the next edge of either clock. The shift constraints time ``scan_en`` as 
 A pattern is applied as follows:
 
 1. Set ``test_mode`` to 1 and ``scan_en`` to 1, with the clock generator on the scan clock.
-2. Shift once for each flop of the longest chain (426 in run eco12), one bit a chain on each rising edge.
+2. Shift once for each flop of the longest chain (426 in run eco13), one bit a chain on each rising edge.
 3. Set ``scan_en`` to 0 and give the capture pulses from the functional clock generator.
 4. Set ``scan_en`` to 1 and shift again. The response leaves on ``scan_out`` while the next pattern goes in.
 
@@ -57,7 +57,7 @@ Scan chains
 -----------
 
 The chains are ordered by placement. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The figures below are from
-the ECO database of run eco12, whose chains are those of run route8.
+the ECO database of run eco13, whose chains are those of run route9.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +111,12 @@ the value at its scan input, which is the ``scan_in`` bit inverted once for ever
      - rising edges of the scan clock before the stored value is on ``scan_out``
 
 In a load of *L* edges, where *L* is the chain length, the flop at position *p* takes the bit applied for edge
-*L* - *p* + 1, counting from 1. For example, in chain 0 of run eco12 the flop at position 1 has
+*L* - *p* + 1, counting from 1. For example, in chain 0 of run eco13 the flop at position 1 has
 ``inverted_from_scan_in`` 0 and ``shifts_to_scan_out`` 425. To load it with 1, the last of the 426 bits shifted in is
 1. Unloaded without a capture in between, it is read on ``scan_out[0]`` as 1 after 425 further edges, because its
 ``inverted_to_scan_out`` is 0. After the last load edge, ``scan_out[0]`` shows the inverse of the flop at position 426.
 
-``unscanned.csv`` lists the registers off the chains, each with its reason. In run eco12 these are the 83 TAP
+``unscanned.csv`` lists the registers off the chains, each with its reason. In run eco13 these are the 85 TAP
 registers on ``tck``, the three flops of each reset synchronizer (``u_core_reset``, ``u_ctrl_reset``) and the two flops
 of the BIST start synchronizer (``u_mbist.u_start_sync``). The scan swap leaves every synchronizer as a plain flop.
 

@@ -44,6 +44,8 @@ ceco3     f797e56   GDS (ECO variant)     +11.4      0           +4.3 ps (FF)   
 ctrim1    f797e56+  trim (trial)          +11.4      0           +3.1 ps (FF)           -          -     -                     compact_route2.rst
 route8    b8b8590   GDS                   +1.45      0           -10.58 ps (FF)         0          0     18,230 um2 synth      repair1.rst
 eco12     557b33f   GDS (ECO variant)     +11.1      0           +6.0 ps (FF)           -          0     19,944 um2, 57.3%     repair1.rst
+route9    1ad1b9c   GDS                   +1.37      0           -10.71 ps (SS)         0          0     18,239 um2 synth      repair2.rst
+eco13     1ad1b9c   GDS (ECO variant)     +14.0      0           +5.0 ps (FF)           -          0     19,922 um2, 57.2%     repair2.rst
 ========= ========= ===================== ========== =========== ====================== ========== ===== ===================== ==========================
 
 A ``+`` after a commit means that the run used flow scripts that were committed later, as its record says. route7's
@@ -58,6 +60,8 @@ route4's figures are sign-off's (run signoff1), with DRC as the router's markers
 
 route8 and eco12 are the repaired RTL on release 1.0's outline. eco12's figures are sign-off's (run signoff11); its
 repair, route and trim ran the ECO settings of release 1.0, and its hold step the settings of 557b33f (``repair1.rst``).
+route9 and eco13 are the layout of the TAP's repair, built by ``make signoff`` on a clean clone of 1ad1b9c. route9's
+figures are the ECO's check before repair, and eco13's are sign-off's (run signoff13).
 
 crebuild1 is compact1's flow run again on a new machine through global route; croute2's flow is that of fe6fe55 and
 cgk1 added ``GPL_KEEP_OVERFLOW=0`` on the command line (not committed). ceco3 ran step by step with the ECO scripts as
@@ -302,4 +306,24 @@ release13   e73f5ca   signoff run --release on eco12, 6 threads:      repair1.rs
                       SIGNOFF PASS vru, 29 passed, record check
 ci27        e73f5ca   make ci on a clean clone, lock compared: pass,  this table
                       11.7 minutes
+fixtest2    736ce7a   tb/run_bench.sh, bist_reset_capture on the TAP  repair2.rst
+                      of b4c259e: BENCH FAIL, 6 captures of done
+                      without the fail bits; on 1ad1b9c all twelve
+                      runs pass
+signoff12   1ad1b9c   make signoff on a clean clone (route9, eco13):  repair2.rst
+                      every step passes except the record check
+                      (848 excepted endpoints against 832)
+bist12      1ad1b9c   within make signoff: BIST power run on eco13,   repair2.rst
+                      61.61 mW, drop 0.80%
+own12       1ad1b9c   within make signoff: every own check passes;    repair2.rst
+                      core_clk skew 22.4 (SS) and 23.0 ps (FF)
+signoff13   4a87778   signoff run --record on eco13, 8 threads:       repair2.rst
+                      SIGNOFF PASS vru, 28 passed; setup +14.01 ps,
+                      hold +5.02 ps, 66.53 mW
+macro13     4a87778   make macro-slack on eco13: macro inputs setup   repair2.rst
+                      +17.74 ps (SS), hold +15.16 ps (FF)
+handoff13   ea83e19   make handoff on eco13: every view written,      repair2.rst
+                      every check passed
+release14   ea83e19   signoff run --release on eco13, 6 threads:      repair2.rst
+                      SIGNOFF PASS vru, 29 passed, record check
 =========== ========= =============================================== =========================
