@@ -326,4 +326,6 @@ handoff13   ea83e19   make handoff on eco13: every view written,      repair2.rs
                       every check passed
 release14   ea83e19   signoff run --release on eco13, 6 threads:      repair2.rst
                       SIGNOFF PASS vru, 29 passed, record check
+ci28        52f830c   make ci on a clean clone, lock compared: pass,  this table
+                      9.8 minutes
 =========== ========= =============================================== =========================

@@ -73,7 +73,7 @@ modes): setup and hold, the macro input slacks, clock insertion, power and drop 
 | hand-off views and their checks | every view, every check | GDS, netlist, SPEF, SDC, LEF, 16 Liberty models, scan description; LEF and model checks pass (no port check of a model more than 2 ps from flat timing); new views, since the layout is new (`runs/handoff13_summary.txt`) | ea83e19, handoff13 (`make handoff`) | met |
 | `make signoff` from a clean checkout | SIGNOFF PASS and every own check | every step passes except the record check, which failed on the previous layout's recorded figures (848 excepted endpoints against 832) and was renewed by signoff13 | 1ad1b9c, signoff12 (`runs/signoff12_summary.txt`) | not met in one run: the record was renewed by signoff13 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed, the record check within 2% of signoff13's figures (lock compared; `runs/release14_summary.txt`) | ea83e19, release14 | met |
-| CI (`make ci`) | passes | CI_CELL | CI_RUN | CI_STATE |
+| CI (`make ci`) | passes | pass in 9.8 minutes on a clean clone, lock compared | 52f830c, ci28 | met |
 
 ## Closed and open
 
